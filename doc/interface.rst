@@ -1,0 +1,261 @@
+Menkalinan-FTM interface
+========================
+
+Menkalinan-FTM has one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Every port is registered inside the block, and no combinational
+path runs from an input port to an output port. Streams follow AXI4-Stream
+rules: a beat moves on a rising edge at which ``tvalid`` and ``tready`` are
+both high, and a source holds ``tvalid`` and its data until the beat moves.
+``win_req`` follows the same valid/ready rule.
+
+Ports
+-----
+
+=================== === ===== ==== ====================================================
+Port                Dir Width Edge Use
+=================== === ===== ==== ====================================================
+``rec_in_tdata``    in  128   west packet stream: records, configuration, gyro, frame marks
+``rec_in_tvalid``   in  1     west
+``rec_in_tlast``    in  1     west last beat of a packet
+``rec_in_tready``   out 1     west
+``win_in_tdata``    in  256   west one window row, pixel i in bits [8i+7:8i]
+``win_in_tvalid``   in  1     west
+``win_in_tlast``    in  1     west last beat of a window (row 31)
+``win_in_tuser``    in  4     west slot tag, echoed from the request
+``win_in_tready``   out 1     west
+``win_req_data``    out 64    west window request
+``win_req_valid``   out 1     west
+``win_req_ready``   in  1     west
+``res_out_tdata``   out 128   east result beats, two a record
+``res_out_tvalid``  out 1     east
+``res_out_tlast``   out 1     east high on the second beat
+``res_out_tready``  in  1     east
+``clk``             in  1     south
+``rst_n``           in  1     south synchronous, active low
+``scan_en``         in  1     south shift enable, 0 in functional mode
+``scan_in``         in  8     south chain inputs
+``scan_out``        out 8     south chain outputs
+=================== === ===== ==== ====================================================
+
+Number formats
+--------------
+
+============ ===================================================== ==========================
+Quantity     Format                                                Range
+============ ===================================================== ==========================
+pixel        unsigned 8 bits                                       0 to 255
+position     unsigned Q12.4 at level 0                             0 to 4095.9375 pixels
+covariance   xx and yy unsigned, xy signed, 24 bits, Q16.8, px^2   at level 0
+score        signed Q1.15, signed squared NCC                      -32768 to 32767
+gate         unsigned Q8.8, the squared gate g^2 in sigma^2
+noise        unsigned Q16.8, px^2 added to xx and yy
+rate         signed 16 bits, units of 2^-12 rad/s                  +/-8 rad/s
+interval     unsigned 16 bits, units of 2^-20 s                    up to 62.5 ms
+============ ===================================================== ==========================
+
+Packets on rec_in
+-----------------
+
+Every packet starts with its type in bits [3:0] of its first beat and ends
+with ``tlast``. A packet of an unknown type is dropped up to its ``tlast``.
+A packet whose ``tlast`` comes on another beat than the one that its type
+states is also dropped whole (a record is written to the queue only after a
+correct eighth beat). Bits marked reserved are ignored.
+
+==== ================ ===== ==========================================
+Type Packet           Beats Content
+==== ================ ===== ==========================================
+1    record           8     one track record
+2    configuration    1     register address and 64-bit value
+3    gyro sample      1     three angular rates and an interval
+4    frame mark       1     closes the frame's gyro integration
+==== ================ ===== ==========================================
+
+Record. The eight beats form one 1024-bit word, beat k in bits
+[128k+127:128k]. The record queue stores this word with bit 127 replaced by
+the frame parity.
+
+=============== ============ ========================================
+Field           Word bits    Format
+=============== ============ ========================================
+type            [3:0]        1
+track id        [19:4]       unsigned 16
+camera          [22:20]      0 to 5
+patch level     [24:23]      0 to 3
+flags           [27:25]      copied to the result
+position x      [43:28]      Q12.4
+position y      [59:44]      Q12.4
+covariance xx   [83:60]      Q16.8
+covariance xy   [107:84]     Q16.8, signed
+reserved        [127:108]
+covariance yy   [151:128]    Q16.8
+reserved        [223:152]
+patch           [1023:224]   10x10 pixels, pixel (row i, column j) in
+                             bits [224+8(10i+j)+7 : 224+8(10i+j)]
+=============== ============ ========================================
+
+A camera number of 6 or 7 is taken as camera 5.
+
+Configuration. Bits [15:8] hold the register address and bits [127:64] the
+value. Addresses that are not listed are ignored.
+
+=============== ============================ ==============================================
+Address         Register                     Value bits
+=============== ============================ ==============================================
+16c + 0         camera c focal lengths       [31:0] fx, [63:32] fy, unsigned Q16.16 pixels
+16c + 1         camera c principal point     [31:0] cx, [63:32] cy, unsigned Q16.16 pixels
+16c + 2         camera c inverse focals      [31:0] 1/fx, [63:32] 1/fy, unsigned Q0.32
+16c + 3         camera c extrinsic row 0     [15:0] E00, [31:16] E01, [47:32] E02, signed Q2.14
+16c + 4         camera c extrinsic row 1     E10, E11, E12 as above
+16c + 5         camera c extrinsic row 2     E20, E21, E22 as above
+0x80            gate threshold               [15:0] g^2, Q8.8
+0x81            process noise                [23:0] q, Q16.8 px^2
+0x82            minimum score                [15:0] signed Q1.15
+=============== ============================ ==============================================
+
+Camera c runs from 0 to 5. The host writes 1/fx and 1/fy with fx and fy.
+Focal lengths must lie between 128 and 4096 pixels. Camera registers are read
+only while a frame mark forms the homographies. The three settings at 0x80 to
+0x82 are written to shadow registers and copied into the new frame's bank at
+the next frame mark.
+
+Gyro sample. Bits [31:16] rate x, [47:32] rate y, [63:48] rate z, [79:64]
+interval.
+
+Frame mark. No fields. It ends the integration of the current frame.
+
+Reset values: every camera has fx = fy = 256, cx = cy = 0, 1/fx = 1/fy =
+2^24 and the identity extrinsic rotation. Both banks hold the identity
+homography and the roll (1, 0). g^2 = 9.0, q = 0 and the minimum score is 0.
+
+Window requests
+---------------
+
+One request leaves for every record that the predictor keeps, in record order.
+
+========== ======== ===============================================
+Field      Bits     Format
+========== ======== ===============================================
+slot tag   [3:0]    0 to 15, echoed on ``win_in_tuser``
+camera     [6:4]
+level      [8:7]    pyramid level L of the search
+reserved   [15:9]   0
+origin x   [31:16]  signed 16, column of window pixel 0 at level L
+origin y   [47:32]  signed 16, row of window row 0 at level L
+reserved   [63:48]  0
+========== ======== ===============================================
+
+The window is 32 rows of 32 pixels at level L, starting at the origin. It
+arrives as 32 contiguous beats (``tvalid`` may drop between them) with the
+request's tag on ``tuser`` on every beat and ``tlast`` on beat 31. The fetch
+unit supplies pixels outside the image itself.
+
+Results on res_out
+------------------
+
+Every record leaves as two beats, in the order in which the records entered.
+Reserved bits are 0.
+
+========== ========= ======================================================
+Beat 0     Bits      Content
+========== ========= ======================================================
+track id   [15:0]
+status     [19:16]   0 tracked, 1 to 7 lost (below)
+level      [21:20]   search level, 0 for a record lost at prediction
+camera     [24:22]
+flags      [27:25]   from the record
+position x [43:28]   Q12.4, measured if tracked, else predicted
+position y [59:44]   Q12.4
+score      [75:60]   Q1.15, the peak score, 0 where no sweep ran
+peak dx    [80:76]   0 to 24, 0 where no sweep ran
+peak dy    [85:81]   0 to 24
+reserved   [127:86]
+========== ========= ======================================================
+
+========== ========= ======================================================
+Beat 1     Bits      Content
+========== ========= ======================================================
+xx         [23:0]    propagated covariance, Q16.8
+xy         [47:24]
+yy         [71:48]
+reserved   [127:72]
+========== ========= ======================================================
+
+====== ============================ =========================================
+Status Meaning                      Decided by
+====== ============================ =========================================
+0      tracked
+1      no level covers the search   predictor, no window requested
+2      flat template                warp (64 T2 - e^2 = 0)
+3      flat window at the peak      normalizer (64 S2 - S1^2 = 0 at the peak)
+4      peak on the search border    peak (dx or dy is 0 or 24)
+5      score under the minimum      peak
+6      failed gate                  gate
+7      window error                 window buffer
+====== ============================ =========================================
+
+Where several apply, the lowest row of the list below wins: window error,
+flat template, flat window, border, low score, failed gate. A record with a
+window error or a flat template has no sweep, so its score, dx and dy are 0.
+
+Reset
+-----
+
+``rst_n`` is sampled at every rising edge. It is registered once at the south
+edge and once more in each unit, so the logic follows it two edges late. Let
+E be the first edge at which ``rst_n`` is sampled low and F the first edge
+after E at which it is sampled high.
+
+- Control registers and port registers take their reset values at edge E+2
+  and hold them through edge F+1. Datapath registers are not reset.
+- ``rec_in_tready``, ``win_in_tready``, ``win_req_valid`` and
+  ``res_out_tvalid`` are low from edge E+2 up to edge F+2. The first transfer
+  after reset can happen at edge F+3.
+- Transfers at edges E and E+1 still complete at the port, and reset then
+  discards what they brought in.
+- A pulse of one cycle resets the block for one edge. Every packet, record,
+  window, request and result in flight is lost, the record queue is emptied,
+  every window slot becomes free, the quaternion returns to identity, the
+  frame parity to 0, and configuration and both banks return to the values
+  above.
+- The block has one clock domain, so a reset of the domain is a reset of the
+  whole block.
+
+A window that is partly delivered when reset ends is not awaited, so its
+remaining beats are dropped up to its ``tlast``. The fetch unit should not
+answer requests sent before the reset.
+
+Shared resources
+----------------
+
+Where requests meet on one resource, the outcome is fixed as follows.
+
+============================================ ====================================================
+Meeting                                      Outcome
+============================================ ====================================================
+window buffer: correlator read and a beat     The read wins. The beat waits in the input skid
+written into the same bank in one cycle       register, and ``win_in_tready`` drops until it is
+                                              written. Reads of the other bank are not affected.
+record queue: writer, predictor and warp      One access a cycle on each macro. Order of priority:
+on one macro in one cycle                     record write, predictor write-back, warp read,
+                                              predictor read. A loser retries the next cycle.
+two windows for one tag                       The first window that completes puts the slot in
+                                              state complete. A second window for that tag is
+                                              dropped up to its ``tlast`` and the slot moves to
+                                              error, so the record leaves with a window error.
+                                              A window for a free slot, a slot in sweep or in
+                                              error is dropped with no other effect.
+window with ``tlast`` on a beat other than 31,  Dropped up to ``tlast``. The slot moves to error.
+or no ``tlast`` on beat 31
+frame mark while a record of the bank that    The parser holds the frame mark, and every packet
+it would overwrite has not retired            behind it, until the last such record has left
+                                              ``res_out``.
+configuration write while the homographies    The parser holds every packet while the rotation
+are formed                                    unit forms the homographies, so the write takes
+                                              effect after forming.
+gyro sample after a frame mark                Counts toward the next frame.
+record queue full                             ``rec_in_tready`` stays low on the first beat of a
+                                              record until an entry retires.
+result FIFO without room for a result         The next sweep waits, so ``res_out_tready`` never
+                                              stalls a sweep in progress.
+============================================ ====================================================

@@ -1,0 +1,227 @@
+Menkalinan-FTM plan
+===================
+
+Menkalinan-FTM is the gyro-aided feature tracker of the headset SoC. It takes
+track records from the pyramid fetch, predicts where each feature has moved
+from the gyro-integrated rotation, requests a 32x32 search window at the
+pyramid level that covers the prediction's uncertainty, scores all 625
+offsets of a rotated 8x8 template by normalized cross-correlation, and
+returns each record marked tracked or lost. The SoC has one instance, shared
+by its six tracking cameras. It is hardened as one flat ASAP7 block that runs
+at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C, with hold also met at FF. The
+design is flat, so ``ftm`` is the only level and there is no timing across
+levels to check.
+
+Ports, packets, register map, result fields, reset behaviour and the
+outcome of every resource conflict are in the interface specification
+(doc/interface.rst). This document covers the function, the arithmetic, the
+schedule and the physical plan.
+
+Data flow
+---------
+
+Data flows from west to east.
+
+============== ================ ============================================================
+Unit           Module           Job
+============== ================ ============================================================
+parser         ``ftm_rx``       splits ``rec_in`` into records for the queue and packets for
+                                the rotation unit, and holds a frame mark until its bank is free
+rotation       ``ftm_rot``      integrates gyro samples, forms each camera's homography and roll
+record queue   ``ftm_recq``     64 records, one 1024-bit word each across four macros
+predictor      ``ftm_pred``     maps the position through H, propagates the covariance, picks the
+                                level, allocates a window slot and sends ``win_req``
+window buffer  ``ftm_winbuf``   16 slots of 32 rows in two banks
+warp           ``ftm_warp``     bilinear 8x8 template turned by the roll, with e and A
+correlator     ``ftm_corr``     ROWS row units of 8 multipliers, C, S1 and S2 for each offset
+normalizer     ``ftm_norm``     signed squared NCC in Q1.15, one score a cycle
+peak and gate  ``ftm_peak``     running maximum, parabolic fit, Mahalanobis gate
+formatter      ``ftm_tx``       result FIFO and ``res_out``
+============== ================ ============================================================
+
+Records stay in order from the parser to ``res_out``. The predictor writes
+its results back into the record's queue entry, and the warp reads the whole
+entry back, so no side FIFO is needed between the predictor and the
+correlator. Windows may arrive in any order, but sweeps run in record order:
+the correlator waits for the window of the next record.
+
+Frames and banks
+----------------
+
+The parser keeps a frame parity bit, 0 after reset, and tags every record
+with it in bit 127 of the queue word. A frame mark toggles the parity, and
+the rotation unit forms the six homographies and rolls of the new frame
+into the bank of the new parity and copies the shadowed settings there. The
+predictor, the warp and the gate read the bank of the record's parity. The
+frame mark waits at the parser until no unretired record has the new parity,
+and the parser holds every packet while the rotation unit is busy, so a bank
+is never rewritten under a record that uses it.
+
+Arithmetic
+----------
+
+All arithmetic is exact integer arithmetic unless a rounding is named.
+``rnd(v, k)`` is ``(v + 2^(k-1)) >> k`` with an arithmetic shift (round half
+up), and ``rha(n, d)`` is n/d rounded half away from zero. The reference
+model (model/) is the definition where this text is short.
+
+Rotation and prediction. The formats of the quaternion, the homography, the
+Jacobian and the shared multiplier are given in doc/front.rst. The predictor
+gives the predicted position in Q12.4 at level 0 (rounded half away from
+zero, clamped to 0 to 65535) and the propagated covariance
+S' = J S J^T + q I in Q16.8 (xx and yy clamped to 0 to 2^24-1, xy to the
+signed 24-bit range).
+
+Level. L is the smallest of 0 to 3 for which
+``g2 * max(xx', yy') <= (144 * 4^L) << 16``. If none, the record leaves lost
+with status 1 and takes no window slot.
+
+Window origin. With the predicted position x' in Q12.4,
+``origin_x = (x' >> (4 + L)) - 15`` in level-L pixels, and likewise y. The
+template centre at offset dx then lies at ``origin_x + dx + 3.5``, so offset
+12 is within half a pixel of the prediction.
+
+Template. Template pixel (r, c), with r the row and c the column from 0 to
+7, samples the patch at
+
+::
+
+  a  = cos * (2c - 7) - sin * (2r - 7)        cos, sin: the roll, signed Q2.14
+  b  = sin * (2c - 7) + cos * (2r - 7)
+  k  = search level - patch level             -3 to 3
+  px = 1152 + rnd(a, 7 - k)                   patch column in Q.8, 1152 is 4.5
+  py = 1152 + rnd(b, 7 - k)
+
+px and py are clamped to 0 to 2304 (9.0). With ix = px >> 8, fx = px & 255,
+and p(i, j) the patch pixel at row i, column j, indices clamped to 9:
+
+::
+
+  v = p(iy, ix)   * (256 - fx) * (256 - fy) + p(iy, ix+1)   * fx * (256 - fy)
+    + p(iy+1, ix) * (256 - fx) * fy         + p(iy+1, ix+1) * fx * fy
+  sample = rnd(v, 16)
+
+With sum the sum of the 64 samples, ``mean = rnd(sum, 6)``, the template is
+``t = sample - mean`` (signed 9 bits), ``e = sum - 64 * mean`` (-32 to 31),
+``T2`` is the sum of t^2, and ``A = 64 * T2 - e^2``. A = 0 is a flat template
+(status 2): the record has no sweep.
+
+Correlation. Window pixel W(y, x), y and x from 0 to 31. For each offset
+(dx, dy), both from 0 to 24:
+
+::
+
+  C  = sum over r, c of t(r, c) * W(dy + r, dx + c)      signed 23 bits
+  S1 = sum over r, c of W(dy + r, dx + c)                14 bits
+  S2 = sum over r, c of W(dy + r, dx + c)^2              22 bits
+
+The sweep is serpentine. Line dy runs from 0 to 24, dx from 0 to 24 on even
+lines and from 24 to 0 on odd ones. At 8 rows one offset is scored a cycle,
+at 4 rows one every two cycles.
+
+Score. For each offset:
+
+::
+
+  N  = 64 * C - e * S1            |N| < 2^28
+  B  = 64 * S2 - S1^2             28 bits
+  P  = N^2,  D = A * B            56 bits, P <= D
+  if D = 0: score = 0
+  s  = leading zeros of D in 56 bits
+  Dt = (D << s) >> 40             16 bits, 2^15 <= Dt < 2^16
+  Pt = (P << s) >> 40             16 bits, Pt <= Dt
+  i  = (Dt >> 7) & 255
+  T  = floor(2^25 / (2^15 + 128 i + 64))      reciprocal seed table, 256 entries
+  E  = 2^26 - Dt * T
+  R  = (T * E) >> 19              reciprocal of Dt, about 2^31 / Dt
+  M  = (Pt * R + 2^15) >> 16
+  score = min(M, 32767) if N >= 0, else -min(M, 32768)
+
+This is the exact squared NCC of the template and the window, because the
+rounded mean leaves the template sum e. It is bounded by 1 in magnitude, and
+the 16-bit operands and the reciprocal's one Newton step keep M within two units of 2^15 P / D. A flat
+window (B = 0) scores 0, and the flat flag travels with the score.
+
+Peak. The running maximum takes each score in its arrival cycle and keeps
+the earlier offset on a tie (sweep order). At the end of the sweep the peak
+(dx, dy) and its four neighbours sL (dx-1), sR (dx+1), sU (dy-1) and sD
+(dy+1) are known. In order:
+
+- B = 0 at the peak: status 3.
+- dx or dy equal to 0 or 24: status 4.
+- peak score under the minimum score (signed compare): status 5.
+- otherwise the fit and the gate run.
+
+Fit. ``fx4 = rha(8 * (sL - sR), sL - 2 * s0 + sR)`` and likewise fy4 from sU
+and sD, 0 where the denominator is 0. Because s0 is the maximum, both lie
+within -8 to 8 (half a pixel in Q.4). The measured position at level 0 is
+
+::
+
+  mx = (((origin_x + dx) << 4) + 56 + fx4) << L      clamped to 0 to 65535
+
+and likewise my.
+
+Gate. With d = (mx - x', my - y') in Q.4 at level 0 and the propagated
+covariance (xx, xy, yy):
+
+::
+
+  lhs = yy * dx^2 - 2 * xy * dx * dy + xx * dy^2
+  det = xx * yy - xy^2
+  pass if 256 * lhs <= g2 * det, else status 6
+
+Schedule
+--------
+
+At 8 rows a feature takes 625 sweep cycles and at most 15 changeover cycles
+(9 row reads before the first offset and the template swap), so 640 cycles a
+feature and 1.45 ms for a frame's 2,400 features. At 4 rows it is 1,280
+cycles and 2.90 ms. Both are within the 3 ms pose-latency budget.
+
+A slot is held from its request until its last row has been read, which is
+F + 647 cycles for a fetch latency F. Sixteen slots at 640 cycles a feature
+therefore cover F up to 16 * 640 - 647 = 9,593 cycles, and we claim 9,500
+(19,000 at 4 rows).
+
+Latency from the last window beat in to the first result beat out, for a
+record that meets no contention:
+
+=================================== ========= =========
+Step                                8 rows    4 rows
+=================================== ========= =========
+port register and write             2         2
+window fill (9 row reads)           10        10
+sweep                               625       1,250
+correlator pipeline                 3         3
+normalizer                          8         8
+running maximum                     1         1
+fit and gate                        20        20
+result FIFO and port                3         3
+total                               672       1,297
+bound                               700       1,330
+=================================== ========= =========
+
+The template must be ready when the window completes even with no fetch
+delay, so the warp finishes within 40 cycles of the prediction.
+
+Memories
+--------
+
+=============== ==================== ===== ===============================================
+Memory          Macro                Count Organization
+=============== ==================== ===== ===============================================
+window buffer   ``fakeram_256x128``  4     two banks of 256 x 256 bits; in each bank one
+                                           macro holds pixels 0 to 15, one pixels 16 to 31
+record queue    ``fakeram7_64x256``  4     64 words x 1024 bits, one record a word
+=============== ==================== ===== ===============================================
+
+Slot s lives in bank s mod 2 at rows 32 (s div 2) to 32 (s div 2) + 31.
+The macros are single-port and sit behind ``ftm_sram_256x128`` and
+``ftm_sram_64x256``, which register the read data in the cycle after the
+read, so a read issued in cycle t is valid from cycle t+2. Chip enables are
+held low while ``scan_en`` is high. The kit's macros have typical timing
+views only, so sign-off derates them by 10% and every figure that rests on
+them is an estimate. The kit gives ``fakeram7_64x256`` no simulation model
+and its model of ``fakeram_256x128`` ORs each write into the old word, so
+tb/models holds the project's own models of both.
