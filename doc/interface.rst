@@ -94,7 +94,8 @@ patch           [1023:224]   10x10 pixels, pixel (row i, column j) in
                              bits [224+8(10i+j)+7 : 224+8(10i+j)]
 =============== ============ ========================================
 
-A camera number of 6 or 7 is taken as camera 5.
+A camera number of 6 or 7 is taken as camera 5 for the prediction and the
+request. The result echoes the record's own camera field.
 
 Configuration. Bits [15:8] hold the register address and bits [127:64] the
 value. Addresses that are not listed are ignored.
@@ -194,9 +195,11 @@ Status Meaning                      Decided by
 7      window error                 window buffer
 ====== ============================ =========================================
 
-Where several apply, the lowest row of the list below wins: window error,
-flat template, flat window, border, low score, failed gate. A record with a
-window error or a flat template has no sweep, so its score, dx and dy are 0.
+Where several apply, the first of this list wins: window error, flat
+template, flat window, border, low score, failed gate. A record with a window
+error or a flat template has no sweep, so its score, dx and dy are 0. A record
+with a flat template still owns its window slot, so it waits for its window
+and leaves with a window error if the window is faulty.
 
 Reset
 -----

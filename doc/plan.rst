@@ -225,3 +225,115 @@ views only, so sign-off derates them by 10% and every figure that rests on
 them is an estimate. The kit gives ``fakeram7_64x256`` no simulation model
 and its model of ``fakeram_256x128`` ORs each write into the old word, so
 tb/models holds the project's own models of both.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``, with one SDC clock of that name in each mode:
+
+====== ========= ===================================================
+Mode   Period    Use
+====== ========= ===================================================
+func   0.943 ns  functional; ``scan_en`` held 0 by case analysis
+shift  10 ns     scan shift at 100 MHz; ``scan_en`` left free, so
+                 both shift and capture paths are timed
+====== ========= ===================================================
+
+The rotation unit, predictor, warp, correlator and normalizer each sit
+behind an ICGx1 clock gate in ``ftm_clock_gate``, with the test enable on
+``scan_en``. A gate is open while its unit has work and while the unit is in
+reset, since a synchronous reset needs clock edges. The parser, queue,
+window buffer, peak unit and formatter run on the free clock.
+
+``rst_n`` is registered at the south edge and once more for each unit, so
+the block enters and leaves reset two edges after ``rst_n`` changes. The
+interface specification states the lag at the ports. Control registers are
+reset, the quaternion to identity among them. Datapath registers are not.
+
+Every flip-flop is a scan flip-flop (SDFH). The flops are swapped after the
+floorplan, and eight chains are stitched by location after the first global
+placement, with ``scan_in`` and ``scan_out`` on the south edge. ASAP7's SDFH
+has only an inverted output, so the chains invert between some stages, and the
+scan shift simulation allows for it.
+
+Floorplan
+---------
+
+We size the core for 54% utilization, counted as cells and macros over the
+core at the floorplan. The plan assumed about 8,500 um^2 of cells at 50,000
+cells with scan, and the macros take 11,842 um^2 (four 16.72 x 84 um and four
+33.25 x 46.8 um), so the core is near 37,600 um^2, or about 164 um from west
+to east by 230 um from south to north at 1.4:1. The first synthesis fixes the
+numbers (runs/).
+
+- A west strip of about 16 um holds the port registers and the packet
+  parser. Its pins are on M4 and M6 in three groups: ``rec_in`` north,
+  ``win_in`` in the middle and ``win_req`` south.
+- The window buffer's four macros form a 2x2 group in the west third, one
+  bank a column, pixels 16 to 31 north and 0 to 15 south. Their pin edges
+  face a channel of at least 12 um that holds the write and read registers.
+- The correlator is a full-height band east of the window buffer, row units
+  stacked from south to north. Its window, staging, template, product, row
+  sum, C, S1 and S2 registers are placed and fixed in bit-slice columns by
+  the slice script, in pipeline order from west to east, and the placer puts
+  the logic around them.
+- The record queue's macros stand as two stacked pairs (33.25 by 93.6 um)
+  against the east edge, one pair in the north-east corner and one in the
+  south-east corner, pins facing west. The warp sits by the northern pair,
+  the predictor and rotation unit by the southern one.
+- The normalizer, peak unit and formatter lie between the correlator and the
+  east edge. The ``res_out`` pins use the 43 um of east edge between the two
+  record queue columns.
+- Macros sit flush with the core edge or at least 14 um from it, because
+  shorter rows get no tap.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, a mesh on M8 (horizontal) and M9 (vertical)
+that carries power alone, sparse stitches through M3 to M7, and M5 straps
+over the macros to their M4 supply pins. The block's supply pins are on M9.
+Signals stay on M1 to M7.
+
+The static drop is at most 2% of the supply on each rail, 14 mV at the
+typical corner's 0.7 V. The drop analysis adds 2.0 mW for each 256x128 macro
+and 2.5 mW for each 64x256 macro to the workload's cell power. The block has
+one level, so its 2% is the whole of the share that the SoC gives it; the
+SoC's own grid above M9 is outside this budget.
+
+Timing
+------
+
+Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF with
+minimum RC, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation on cells and nets, early and late. The macros have only a typical
+view, so they are derated by 10%.
+
+Port budgets count from the mean clock arrival at the registers: 380 ps on
+west inputs, 400 ps on west outputs and 470 ps both ways on the east edge.
+Drivers are BUFx2 LVT (BUFx4 on ``clk``), loads 4 fF on the west and south
+edges and 10 fF on the east edge. In ``shift`` the scan ports have 2.0 ns.
+
+We synthesize in LVT, with flops and clock buffers in LVT, and let timing
+repair use SLVT. SLVT may make up at most 25% of the cells, for the
+headset's standby budget, and a script measures the share at every stage.
+No stage is planned with more than about 700 ps of logic at SS, and placed
+slack must be within about 5% of the period (-47 ps) before routing starts.
+
+Verification
+------------
+
+The reference model in model/ is bit-exact, in integer arithmetic, and
+defines the reciprocal. tests/gen_cases.py uses it to write the bench's
+stimulus and expected results into tests/cases/. The self-checking bench in
+tb/ runs in Verilator under the sign-off command and in the simulator in
+four states. Its workload run prints ``FIGURE rows``,
+``FIGURE feature_interval_cycles`` and ``FIGURE latency_cycles``, which the
+specification's goals read.
+
+The project's own checks cover what the sign-off command does not measure:
+a scan shift simulation through every chain, a four-state run in which no
+control output is unknown after reset, the SLVT share, utilization, outline
+and pin sides, the slice check on the routed database, and clock insertion
+delay and skew. The design is flat, so no timing script across levels is
+needed.

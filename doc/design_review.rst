@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed once, before design work, against the requirements,
+by reviewers who had no part in it. Each finding below has a failing case
+that was worked through the plan, the fix now in the specification, and the
+bench run or flow run that covers it. Bench runs are named by their
+plusargs (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With 64 records of frame N queued, the gyro samples and frame mark of
+       N+1 bypass the queue, so 48 unpredicted records are mapped through
+       frame N+1's homographies and gated with the new threshold. A write to
+       a camera's intrinsics during forming mixes old and new values.
+     - serious
+     - Records carry the frame parity. Homographies, rolls and per-record
+       settings are kept in two banks. A frame mark waits at the parser
+       until its bank has no unretired record, and the parser holds every
+       packet while the homographies are formed.
+     - ``test=frame``: a full queue of frame N, then gyro samples,
+       configuration writes and a frame mark for N+1, every result checked
+       against the model.
+   * - 2
+     - The rounded-mean template is not zero-sum (e = 31 for 33 samples of
+       100 and 31 of 101), so a bright flat window scores about 1.26e6
+       before saturation where the true squared NCC is about -0.015.
+     - serious
+     - The warp gives e, and the normalizer uses N = 64 C - e S1 and
+       (64 T2 - e^2)(64 S2 - S1^2), the exact squared NCC. A flat window
+       scores 0.
+     - ``test=directed``: templates with e of both signs against a bright
+       flat area and a clipped area.
+   * - 3
+     - A staging row that rotates with the working rows reaches turn 10 at
+       the line change where turn 0 is needed, so row 7 gets pixels 10 to 17
+       from line 2 on.
+     - serious
+     - Only the working rows rotate. The staging row holds still and is
+       loaded turned by 24 before an even line ends and by 0 before an odd
+       line ends.
+     - ``test=directed``: all 32 window rows distinct, true peaks on even
+       and odd lines past line 2; ``test=workload`` against the model.
+   * - 4
+     - In serpentine order the upper neighbour of a peak at (20, 6) arrived
+       41 scores earlier, and the fit and gate of one sweep overlap the next.
+     - serious
+     - A one-line score buffer indexed by x gives the upper neighbour, the
+       lower one is captured on arrival, and the peak and its neighbours are
+       copied at the end of the sweep for the fit and gate.
+     - ``test=directed`` (interior peaks on even and odd lines) and
+       back-to-back features in ``test=workload``.
+   * - 5
+     - Sixteen slots at 640 cycles a feature cover a fetch latency of about
+       9,590 cycles, not 10,000. Latency measured under contention includes
+       waiting for the correlator, and a template started late misses the
+       bound for an isolated record.
+     - serious
+     - 9,500 cycles of fetch latency claimed, a slot freed once its last row
+       is read, latency counted on records without contention, and the warp
+       finished within 40 cycles of the prediction.
+     - ``test=workload``: a sustained phase at fetch latencies up to 9,500
+       cycles and a phase of isolated records from zero fetch latency.
+   * - 6
+     - A sweep started before its window is complete reads an old row when
+       the fetch pauses, and a wrong ``tlast``, a second window for one tag or
+       a missing ``tlast`` corrupt slots silently.
+     - serious
+     - Each slot has a state and a row count, beats are accepted only for an
+       awaited or filling slot, framing faults give a window error, and a
+       sweep starts only on a complete window.
+     - ``test=framing``: short, long, unrequested and duplicate windows and a
+       400-cycle stall in mid-window.
+   * - 7
+     - A reset while the rotation unit or predictor is gated gives their
+       control registers no edge, so after reset the predictor uses old
+       homographies or requests a window for a discarded record.
+     - serious
+     - Each unit's clock gate is open while the unit is in reset. The
+       quaternion and the integration state are reset as control registers.
+     - ``test=reset``: reset while idle, during a held prediction and in
+       mid-traffic; the four-state run.
+   * - 8
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word, so a reused slot reads the OR of two windows.
+     - serious
+     - The project's own models of both macros, with a plain write, read
+       data in the next cycle and unknown data while ``ce_in`` is low.
+     - slot reuse in ``test=workload``.
+   * - 9
+     - The port registers clear at the third edge after ``rst_n`` falls, so a
+       beat can be accepted during a two-cycle reset pulse.
+     - minor
+     - The interface specification states the lag in both directions, and
+       the ports are low for exactly that interval.
+     - ``test=reset``: one-cycle and long pulses and an access in the first
+       cycle after each reset.
+   * - 10
+     - Record queue pairs side by side against the north and south edges
+       leave 15.5 um for 1,042 pins between them, or push their logic into
+       the correlator band.
+     - minor
+     - Each pair is stacked as a column against the east edge, in the
+       north-east and south-east corners, pins facing west. The west strip
+       is 16 um wide to keep the tap rule.
+     - The first placement's congestion map and layout picture (runs/).
+   * - 11
+     - A record lost at prediction could leave ahead of earlier records.
+     - minor
+     - It takes no slot but keeps its place in the result order.
+     - ``test=directed``: a covariance that no level covers, between tracked
+       records.
