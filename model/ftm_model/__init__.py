@@ -1,0 +1,2 @@
+from . import packets, stream
+from .stream import Stream, run

@@ -1,0 +1,569 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import math
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from ftm_model import packets, stream  # noqa: E402
+
+MASK64 = (1 << 64) - 1
+WORKLOAD = 1
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def mix(value):
+    value &= MASK64
+    value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & MASK64
+    return value ^ (value >> 31)
+
+
+class Random:
+    def __init__(self, seed):
+        self.state = seed & MASK64
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & MASK64
+        return mix(self.state)
+
+    def below(self, count):
+        return self.next() % count
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+
+# SCENE
+
+class Scene:
+    """Lattice-noise texture of each camera, in level-0 coordinates in Q.8.
+
+    The image at level L keeps octaves L to L + 2 of the noise, so it is
+    smooth at its own pixel pitch and shares its coarser octaves with the
+    levels above it.
+    """
+
+    def __init__(self, seed):
+        self.seed = seed
+        self.nodes = {}
+
+    def node(self, camera, octave, i, j):
+        key = (camera, octave, i, j)
+        value = self.nodes.get(key)
+        if value is None:
+            value = mix(self.seed * 0x100000001B3 + camera * 0x9E3779B1
+                        + octave * 0x85EBCA77 + i * 0xC2B2AE3D
+                        + j * 0x27D4EB2F) >> 56
+            self.nodes[key] = value
+        return value
+
+    def pixel(self, camera, level, x, y):
+        total = 0
+        for octave, weight in ((level, 4), (level + 1, 2), (level + 2, 1)):
+            size = 1024 << octave
+            i, fx = divmod(x, size)
+            j, fy = divmod(y, size)
+            top = (self.node(camera, octave, i, j) * (size - fx)
+                   + self.node(camera, octave, i + 1, j) * fx)
+            bottom = (self.node(camera, octave, i, j + 1) * (size - fx)
+                      + self.node(camera, octave, i + 1, j + 1) * fx)
+            total += weight * ((top * (size - fy) + bottom * fy) // (size * size))
+        # Contrast 1.5 around mid grey, so about 1% of pixels clip
+        return clamp(128 + (total - 896) * 3 // 14, 0, 255)
+
+    def patch(self, camera, level, x, y):
+        # Patch centre (4.5, 4.5) sits on the record position
+        return [[self.pixel(camera, level,
+                            16 * x + ((256 * j - 1152) << level),
+                            16 * y + ((256 * i - 1152) << level))
+                 for j in range(10)] for i in range(10)]
+
+    def window(self, camera, level, origin_x, origin_y, shift_x, shift_y):
+        # The next frame's image is this one moved by (shift_x, shift_y)
+        return [[self.pixel(camera, level,
+                            ((origin_x + j) << level) * 256 - shift_x,
+                            ((origin_y + i) << level) * 256 - shift_y)
+                 for j in range(32)] for i in range(32)]
+
+
+# CAMERAS
+
+C60 = 8192
+S60 = 14189
+UNIT = 16384
+
+# Yaw 0, +60, -60, +120 and -120 degrees, and a pitch of 30 degrees
+ROTATIONS = (
+    ((UNIT, 0, 0), (0, UNIT, 0), (0, 0, UNIT)),
+    ((C60, 0, S60), (0, UNIT, 0), (-S60, 0, C60)),
+    ((C60, 0, -S60), (0, UNIT, 0), (S60, 0, C60)),
+    ((-C60, 0, S60), (0, UNIT, 0), (-S60, 0, -C60)),
+    ((-C60, 0, -S60), (0, UNIT, 0), (S60, 0, -C60)),
+    ((UNIT, 0, 0), (0, S60, C60), (0, -C60, S60)),
+)
+
+FOCALS = (400.0, 380.5, 420.25, 450.0, 360.75, 512.0)
+CENTRES = ((320.0, 240.0), (318.5, 241.25), (322.0, 238.5),
+           (320.25, 240.75), (319.0, 239.0), (321.5, 242.0))
+
+
+def q16(value):
+    return int(value * 65536)
+
+
+def inverse(focal):
+    return ((1 << 48) + focal // 2) // focal
+
+
+def pack16(values):
+    word = 0
+    for k, value in enumerate(values):
+        word |= (value & 0xFFFF) << (16 * k)
+    return word
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, flags=0):
+        self.name = name
+        self.flags = flags
+        self.random = Random(seed)
+        self.scene = Scene(seed)
+        self.beats = []
+        self.plans = {}
+        self.next_id = 0x100 + (seed & 0xFF) * 0x100
+        self.shadow = {"g2": 2304, "q": 0}
+        self.active = dict(self.shadow)
+
+    # PACKETS
+
+    def send(self, beats):
+        self.beats.extend(beats)
+
+    def filler(self, wanted):
+        return self.random.next() | (self.random.next() << 64) if wanted else 0
+
+    def config(self, address, value, reserved=False):
+        if address == 0x80:
+            self.shadow["g2"] = value & 0xFFFF
+        elif address == 0x81:
+            self.shadow["q"] = value & 0xFFFFFF
+        self.send(packets.config_packet(address, value, self.filler(reserved)))
+
+    def settings(self, gate, noise, minimum):
+        self.config(0x80, int(gate * 256))
+        self.config(0x81, int(noise * 256))
+        self.config(0x82, int(minimum * 32768) & 0xFFFF)
+
+    def cameras(self, focals=FOCALS, centres=CENTRES):
+        for camera in range(6):
+            base = 16 * camera
+            focal = q16(focals[camera])
+            centre_x, centre_y = centres[camera]
+            self.config(base + 0, focal | focal << 32)
+            self.config(base + 1, q16(centre_x) | q16(centre_y) << 32)
+            self.config(base + 2, inverse(focal) | inverse(focal) << 32, reserved=True)
+            for row in range(3):
+                self.config(base + 3 + row, pack16(ROTATIONS[camera][row]))
+
+    def gyro(self, count, rate, interval=3495, bias=(0, 0, 0)):
+        for _ in range(count):
+            rates = [mean + self.random.between(-rate, rate) for mean in bias]
+            self.send(packets.gyro_packet(*rates, interval, self.filler(True)))
+
+    def frame(self):
+        self.send(packets.frame_packet(self.filler(True)))
+        self.active = dict(self.shadow)
+
+    # RECORDS
+
+    def limit(self, level):
+        return ((144 << (2 * level)) << 16) // self.active["g2"] - self.active["q"]
+
+    def covariance(self, level, low=35, high=75):
+        limit = self.limit(level)
+        if level == 0:
+            low = 20
+        xx = self.random.between(limit * low // 100, limit * high // 100)
+        yy = self.random.between(limit * low // 100, limit * high // 100)
+        reach = math.isqrt(xx * yy) // 3
+        return xx, self.random.between(-reach, reach), yy
+
+    def record(self, camera, level, patch_level=None, x=None, y=None,
+               covariance=None, patch=None, reserved=None, **plan):
+        if patch_level is None:
+            patch_level = level
+        if x is None:
+            x = self.random.between(48 * 16, 592 * 16)
+        if y is None:
+            y = self.random.between(48 * 16, 432 * 16)
+        if covariance is None:
+            covariance = self.covariance(level)
+        if patch is None:
+            patch = self.scene.patch(camera, patch_level, x, y)
+        if reserved is None:
+            reserved = self.random.below(3) == 0
+
+        identity = self.next_id
+        self.next_id += 1
+        record = {"id": identity, "camera": camera, "patch_level": patch_level,
+                  "flags": self.random.below(8), "x": x, "y": y,
+                  "xx": covariance[0], "xy": covariance[1], "yy": covariance[2],
+                  "patch": patch}
+        if "error" not in plan and "peak" not in plan:
+            reach = 320 << level
+            plan["error"] = (self.random.between(-reach, reach),
+                             self.random.between(-reach, reach))
+        self.plans[identity] = plan
+        self.send(packets.record_packet(record, self.filler(reserved)))
+        return record
+
+    def lost(self, camera=0):
+        return self.record(camera, 0, covariance=(5000 << 8, 0, 4000 << 8),
+                           expect=stream.NO_LEVEL)
+
+    # WINDOWS
+
+    def fetch(self, record, token, frame):
+        plan = self.plans[record["id"]]
+        level = token["level"]
+
+        # Feature centre in the next frame, level 0 in Q.8
+        if "peak" in plan:
+            peak_x, peak_y = plan["peak"]
+            target_x = ((token["origin_x"] << 8) + peak_x + 896) << level
+            target_y = ((token["origin_y"] << 8) + peak_y + 896) << level
+        else:
+            target_x = 16 * token["x"] + plan["error"][0]
+            target_y = 16 * token["y"] + plan["error"][1]
+        window = self.scene.window(min(record["camera"], 5), level,
+                                   token["origin_x"], token["origin_y"],
+                                   target_x - 16 * record["x"],
+                                   target_y - 16 * record["y"])
+        if "paint" in plan:
+            plan["paint"](window)
+        return window, plan.get("mode", stream.NORMAL)
+
+    # RUN AND WRITE
+
+    def run(self):
+        model = stream.run(self.beats, self.fetch)
+        modes = list(model.modes)
+        for k, mode in enumerate(modes):
+            if stream.delivery(mode) == stream.DUPLICATE:
+                if k == 0 or stream.delivery(modes[k - 1]) != stream.NORMAL:
+                    raise SystemExit(f"{self.name}: a duplicate needs a normal request before it")
+                modes[k - 1] |= stream.HOLD
+        self.check(model)
+        return model, modes
+
+    def check(self, model):
+        for entry in model.trace:
+            plan = self.plans[entry["record"]["id"]]
+            result = entry["result"]
+            where = f"{self.name}: record {result['id']:#06x}"
+            if "expect" in plan and result["status"] != plan["expect"]:
+                raise SystemExit(f"{where} has status {result['status']}, "
+                                 f"not {plan['expect']}")
+            if "peak" in plan:
+                want_x = (plan["peak"][0] + 128) >> 8
+                want_y = (plan["peak"][1] + 128) >> 8
+                if abs(result["dx"] - want_x) > 1 or abs(result["dy"] - want_y) > 1:
+                    raise SystemExit(f"{where} peaks at ({result['dx']}, {result['dy']}), "
+                                     f"not near ({want_x}, {want_y})")
+            if plan.get("distinct") and len(set(map(tuple, model.windows[entry["request"]]))) != 32:
+                raise SystemExit(f"{where} has a window with repeated rows")
+
+    def write(self, folder):
+        model, modes = self.run()
+        folder.mkdir(parents=True, exist_ok=True)
+        counts = (len(self.beats), len(model.requests), len(model.results), self.flags)
+        rows = [f"{packets.encode_row(row):064x}" for window in model.windows for row in window]
+        files = {
+            "count.hex": [f"{value:08x}" for value in counts],
+            "rec.hex": [f"{last:x}{data:032x}" for last, data in self.beats],
+            "req.hex": [f"{word:016x}" for word in model.requests],
+            "win.hex": rows,
+            "wmode.hex": [f"{mode:04x}" for mode in modes],
+            "res.hex": [f"{beat:032x}" for beat in model.results],
+        }
+        for name, lines in files.items():
+            (folder / name).write_text("".join(line + "\n" for line in lines))
+
+        statuses = collections.Counter(entry["result"]["status"] for entry in model.trace)
+        summary = " ".join(f"{status}:{count}" for status, count in sorted(statuses.items()))
+        print(f"{self.name:10s} beats {counts[0]:5d}  records {len(model.trace):4d}  "
+              f"requests {counts[1]:4d}  status {summary}")
+
+
+# WINDOW PAINTS
+
+def fill(value, spot=None):
+    def paint(window):
+        for row in window:
+            row[:] = [value] * 32
+        if spot:
+            window[spot[0]][spot[1]] += 1
+    return paint
+
+
+def region(value, columns, spot=None):
+    def paint(window):
+        for row in window:
+            row[columns[0]:columns[1]] = [value] * (columns[1] - columns[0])
+        if spot:
+            window[spot[0]][spot[1]] += 1
+    return paint
+
+
+def stamp(pattern, value, dx, dy, spot=None):
+    def paint(window):
+        fill(value, spot)(window)
+        for r in range(8):
+            window[dy + r][dx:dx + 8] = pattern[r]
+    return paint
+
+
+def mode(delivery, parameter=0):
+    return (delivery << 12) | parameter
+
+
+# PATCHES
+
+def speckle(random, base, ones):
+    cells = list(range(64))
+    for k in range(63, 0, -1):
+        swap = random.below(k + 1)
+        cells[k], cells[swap] = cells[swap], cells[k]
+    raised = set(cells[:ones])
+    pattern = [[base + (8 * r + c in raised) for c in range(8)] for r in range(8)]
+    patch = [[base] * 10 for _ in range(10)]
+    for r in range(8):
+        patch[r + 1][1:9] = pattern[r]
+    return patch, pattern
+
+
+def residual(patch):
+    total = sum(sum(row[1:9]) for row in patch[1:9])
+    return total - 64 * ((total + 32) >> 6)
+
+
+def textured(case, camera, sign):
+    while True:
+        x = case.random.between(48 * 16, 592 * 16)
+        y = case.random.between(48 * 16, 432 * 16)
+        patch = case.scene.patch(camera, 0, x, y)
+        if residual(patch) * sign > 0:
+            return x, y, patch
+
+
+# CASES
+
+def directed():
+    case = Case("directed", 11)
+    steady = (9 << 8, 0, 9 << 8)
+
+    # Frame 0 runs on the reset banks, since configuration waits for a frame mark
+    case.cameras()
+    case.settings(gate=12.25, noise=0.25, minimum=0.25)
+
+    # Unlisted addresses are ignored
+    for address in (0x06, 0x0F, 0x60, 0x83, 0xFF):
+        case.config(address, case.random.next())
+
+    # Residual e of both signs against bright flat and clipped areas
+    plus_patch, plus = speckle(case.random, 100, 31)
+    minus_patch, minus = speckle(case.random, 100, 33)
+    case.record(0, 0, covariance=steady, patch=plus_patch,
+                paint=stamp(plus, 200, 12, 13, spot=(5, 27)), expect=0, peak=(12 << 8, 13 << 8))
+    case.record(1, 0, covariance=steady, patch=minus_patch,
+                paint=stamp(minus, 255, 11, 12), expect=0, peak=(11 << 8, 12 << 8))
+    case.record(2, 0, covariance=steady, patch=plus_patch, paint=fill(200, spot=(15, 15)))
+    case.lost(3)
+    case.record(3, 0, covariance=steady, patch=minus_patch, paint=fill(255), expect=3)
+    case.record(4, 0, covariance=steady, patch=minus_patch, paint=fill(200, spot=(16, 14)))
+
+    x, y, patch = textured(case, 0, 1)
+    case.record(0, 0, x=x, y=y, covariance=steady, patch=patch,
+                paint=region(200, (0, 10), spot=(20, 4)), expect=0)
+    x, y, patch = textured(case, 1, -1)
+    case.record(1, 0, x=x, y=y, covariance=steady, patch=patch,
+                paint=region(255, (22, 32)), expect=0)
+    x, y, patch = textured(case, 2, -1)
+    case.record(2, 0, x=x, y=y, covariance=steady, patch=patch, paint=fill(200, spot=(9, 20)))
+    x, y, patch = textured(case, 3, 1)
+    case.record(3, 0, x=x, y=y, covariance=steady, patch=patch, paint=fill(255), expect=3)
+
+    # Malformed packets, every one dropped whole
+    dropped = packets.split_beats(packets.encode_record({
+        "id": 0xDEAD, "camera": 1, "patch_level": 0, "flags": 0, "x": 0x1000,
+        "y": 0x1000, "xx": 0x100, "xy": 0, "yy": 0x100,
+        "patch": [[7] * 10 for _ in range(10)]}), 8)
+    case.send(packets.framed([0x5A0, 1, 2]))
+    case.send(packets.framed([0xF]))
+    case.send(packets.framed(dropped[:1]))
+    case.send(packets.framed(dropped[:5]))
+    case.send(packets.framed(dropped + dropped[:1]))
+    case.send(packets.framed([packets.FRAME, packets.FRAME]))
+    case.send(packets.framed([packets.CONFIG | 0x8000, 0]))
+    case.send(packets.framed([packets.GYRO | (700 << 16), 0, 0]))
+
+    # Flat templates, a plain one and a clipped one
+    case.record(4, 0, covariance=steady, patch=[[77] * 10 for _ in range(10)], expect=2)
+    case.record(5, 0, covariance=steady, patch=[[255] * 10 for _ in range(10)], expect=2)
+
+    # Negative origin near the image corner
+    case.record(5, 1, x=40, y=24, expect=0)
+
+    # Frame 1 on the configured cameras
+    case.gyro(10, 600)
+    case.frame()
+    for camera in range(6):
+        for level in (camera % 4, (camera + 2) % 4):
+            case.record(camera, level, expect=0)
+    case.record(0, 1, patch_level=0)
+    case.record(3, 0, patch_level=2)
+    case.record(2, 2, patch_level=3)
+
+    # Peaks on even and odd lines past line 2, rows all distinct
+    peaks = ((12, 3), (8, 4), (15, 5), (10, 6), (6, 9), (19, 10), (13, 11),
+             (4, 12), (17, 14), (9, 15), (20, 16), (14, 18), (11, 19), (7, 20),
+             (16, 21))
+    for k, (dx, dy) in enumerate(peaks):
+        fraction_x = (0, 77, -90, 40)[k % 4]
+        fraction_y = (0, -60, 100, 20)[k % 4]
+        level = k % 4
+        case.record(k % 6, level, covariance=(case.limit(level) * 72 // 100, 0,
+                                              case.limit(level) * 72 // 100),
+                    peak=((dx << 8) + fraction_x, (dy << 8) + fraction_y),
+                    distinct=True, expect=0)
+        if k == 7:
+            case.lost(k % 6)
+
+    # Peaks next to the serpentine turns, gated or not
+    for dx, dy in ((1, 7), (23, 8), (23, 3), (1, 14)):
+        case.record(dy % 6, 0, covariance=(case.limit(0) * 7 // 10, 0,
+                                           case.limit(0) * 7 // 10),
+                    peak=(dx << 8, dy << 8), distinct=True)
+
+    # One record lost for each reason
+    case.lost(2)
+    case.record(0, 1, patch=[[140] * 10 for _ in range(10)], expect=2)
+    case.record(1, 0, paint=fill(90), expect=3)
+    case.record(2, 0, peak=(24 << 8, 10 << 8), expect=4)
+    case.record(3, 1, peak=(13 << 8, 0), expect=4)
+    case.record(4, 0, paint=fill(90, spot=(15, 15)), expect=5)
+    case.record(5, 0, covariance=(256, 0, 256), error=(5 << 8, 0), expect=6)
+    case.record(0, 0, expect=0)
+
+    # Frame 2 rewrites bank 0 once frame 0 has retired
+    case.gyro(12, 400, bias=(2500, -1500, 3000))
+    case.config(0x00, q16(405.0) | q16(405.0) << 32)
+    case.config(0x02, inverse(q16(405.0)) | inverse(q16(405.0)) << 32)
+    case.config(0x31, q16(300.0) | q16(250.0) << 32)
+    case.settings(gate=9.0, noise=0.5, minimum=0.1)
+    case.frame()
+    for camera in range(6):
+        case.record(camera, camera % 4, expect=0)
+    case.record(1, 0, peak=(18 << 8, 17 << 8), distinct=True, expect=0)
+    case.lost(4)
+    case.record(2, 1, expect=0)
+    return case
+
+
+def frame():
+    case = Case("frame", 23)
+    case.cameras()
+    case.settings(gate=9.0, noise=0.125, minimum=0.2)
+    case.gyro(10, 700)
+    case.frame()
+    for k in range(20):
+        case.record(k % 6, (0, 0, 1, 2, 0, 1, 3)[k % 7])
+
+    # Frame N fills the queue
+    case.gyro(10, 1200)
+    case.frame()
+    for k in range(64):
+        case.record(case.random.below(6), (0, 1, 0, 2, 1, 3, 0, 1)[k % 8])
+
+    # Frame N+1 changes intrinsics and settings, and writes again right behind its mark
+    case.gyro(8, 1500)
+    case.gyro(4, 300, interval=9000)
+    case.config(0x10, q16(392.0) | q16(394.0) << 32)
+    case.config(0x12, inverse(q16(392.0)) | inverse(q16(394.0)) << 32)
+    case.config(0x41, q16(330.0) | q16(230.0) << 32)
+    case.settings(gate=16.0, noise=1.0, minimum=0.3)
+    case.frame()
+    case.config(0x11, q16(300.0) | q16(200.0) << 32)
+    case.settings(gate=6.25, noise=0.0, minimum=0.0)
+    for k in range(40):
+        case.record(case.random.below(6), (0, 1, 2, 0, 1, 0, 3, 0)[k % 8])
+
+    case.gyro(6, 500)
+    case.frame()
+    for k in range(8):
+        case.record(k % 6, k % 3)
+    return case
+
+
+def framing():
+    case = Case("framing", 37)
+    flat = [[60] * 10 for _ in range(10)]
+
+    case.record(0, 0, expect=0)
+    case.record(1, 0, mode=mode(stream.SHORT, 1), expect=7)
+    case.record(2, 1, expect=0)
+    case.lost(3)
+    case.record(3, 0, mode=mode(stream.LONG), expect=7)
+    case.record(4, 0, expect=0)
+    case.record(5, 2, mode=mode(stream.DUPLICATE), expect=7)
+    case.record(0, 0, mode=mode(stream.EXTRA, 15), expect=0)
+    case.record(1, 1, mode=mode(stream.SHORT, 31), expect=7)
+    case.record(2, 0, expect=0)
+    case.record(3, 0, patch=flat, mode=mode(stream.SHORT, 20), expect=7)
+    case.record(4, 1, patch=flat, mode=mode(stream.LONG), expect=7)
+    case.lost(5)
+    case.record(5, 0, expect=0)
+    case.record(0, 3, mode=mode(stream.SHORT, 16), expect=7)
+    case.record(1, 0, expect=0)
+    return case
+
+
+def workload():
+    case = Case("workload", 51, flags=WORKLOAD)
+    levels = (0, 0, 1, 0, 2, 1, 0, 1, 0, 3)
+    case.cameras()
+    case.settings(gate=9.0, noise=0.25, minimum=0.1)
+    for _ in range(2):
+        case.gyro(10, 800)
+        case.frame()
+        for k in range(75):
+            case.record(case.random.below(6), levels[k % 10])
+    return case
+
+
+CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        if name not in CASES:
+            parser.error(f"no case {name}; cases are {', '.join(CASES)}")
+    for name in arguments.names or CASES:
+        CASES[name]().write(arguments.out / name)
+
+
+if __name__ == "__main__":
+    main()
