@@ -11,47 +11,57 @@ both high, and a source holds ``tvalid`` and its data until the beat moves.
 Ports
 -----
 
-=================== === ===== ==== ====================================================
-Port                Dir Width Edge Use
-=================== === ===== ==== ====================================================
-``rec_in_tdata``    in  128   west packet stream: records, configuration, gyro, frame marks
+=================== === ===== ===== ====================================================
+Port                Dir Width Edge  Use
+=================== === ===== ===== ====================================================
+``rec_in_tdata``    in  128   west  packet stream: records, configuration, gyro, frame marks
 ``rec_in_tvalid``   in  1     west
-``rec_in_tlast``    in  1     west last beat of a packet
+``rec_in_tlast``    in  1     west  last beat of a packet
 ``rec_in_tready``   out 1     west
-``win_in_tdata``    in  256   west one window row, pixel i in bits [8i+7:8i]
+``win_in_tdata``    in  256   west  one window row, pixel i in bits [8i+7:8i]
 ``win_in_tvalid``   in  1     west
-``win_in_tlast``    in  1     west last beat of a window (row 31)
-``win_in_tuser``    in  4     west slot tag, echoed from the request
+``win_in_tlast``    in  1     west  last beat of a window (row 31)
+``win_in_tuser``    in  4     west  slot tag, echoed from the request
 ``win_in_tready``   out 1     west
-``win_req_data``    out 64    west window request
+``win_req_data``    out 64    west  window request
 ``win_req_valid``   out 1     west
 ``win_req_ready``   in  1     west
-``res_out_tdata``   out 128   east result beats, two a record
+``res_out_tdata``   out 128   east  result beats, two a record
 ``res_out_tvalid``  out 1     east
-``res_out_tlast``   out 1     east high on the second beat
+``res_out_tlast``   out 1     east  high on the second beat
 ``res_out_tready``  in  1     east
 ``clk``             in  1     south
 ``rst_n``           in  1     south synchronous, active low
 ``scan_en``         in  1     south shift enable, 0 in functional mode
 ``scan_in``         in  8     south chain inputs
 ``scan_out``        out 8     south chain outputs
-=================== === ===== ==== ====================================================
+=================== === ===== ===== ====================================================
 
 Number formats
 --------------
 
-============ ===================================================== ==========================
-Quantity     Format                                                Range
-============ ===================================================== ==========================
-pixel        unsigned 8 bits                                       0 to 255
-position     unsigned Q12.4 at level 0                             0 to 4095.9375 pixels
-covariance   xx and yy unsigned, xy signed, 24 bits, Q16.8, px^2   at level 0
-score        signed Q1.15, signed squared NCC                      -32768 to 32767
-gate         unsigned Q8.8, the squared gate g^2 in sigma^2
-noise        unsigned Q16.8, px^2 added to xx and yy
-rate         signed 16 bits, units of 2^-12 rad/s                  +/-8 rad/s
-interval     unsigned 16 bits, units of 2^-20 s                    up to 62.5 ms
-============ ===================================================== ==========================
+============ =========.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - pixel        unsigned 8 bits
+     - 0 to 255
+   * - position     unsigned Q12.4 at level 0
+     - 0 to 4095.9375 pixels
+   * - covariance   xx and yy unsigned, xy signed, 2
+     - 4 bits, Q16.8, px^2 at level 0
+   * - score        signed Q1.15, signed squared NCC
+     - -32768 to 32767
+   * - gate         unsigned Q8.8, the squared gate
+     - g^2 in sigma^2
+   * - noise        unsigned Q16.8, px^2 added to xx
+     - and yy
+   * - rate         signed 16 bits, units of 2^-12 r
+     - ad/s +/-8 rad/s
+   * - interval     unsigned 16 bits, units of 2^-20
+     - s up to 62.5 ms
 
 Packets on rec_in
 -----------------
@@ -224,7 +234,9 @@ after E at which it is sampled high.
 - The block has one clock domain, so a reset of the domain is a reset of the
   whole block.
 
-A window that is partly delivered when reset ends is not awaited, so its
+After reset the parser expects the first beat of a packet, so the source
+must restart at a packet boundary. A window that is partly delivered when
+reset ends is not awaited, so its
 remaining beats are dropped up to its ``tlast``. The fetch unit should not
 answer requests sent before the reset.
 
@@ -233,32 +245,39 @@ Shared resources
 
 Where requests meet on one resource, the outcome is fixed as follows.
 
-============================================ ====================================================
-Meeting                                      Outcome
-============================================ ====================================================
-window buffer: correlator read and a beat     The read wins. The beat waits in the input skid
-written into the same bank in one cycle       register, and ``win_in_tready`` drops until it is
-                                              written. Reads of the other bank are not affected.
-record queue: writer, predictor and warp      One access a cycle on each macro. Order of priority:
-on one macro in one cycle                     record write, predictor write-back, warp read,
-                                              predictor read. A loser retries the next cycle.
-two windows for one tag                       The first window that completes puts the slot in
-                                              state complete. A second window for that tag is
-                                              dropped up to its ``tlast`` and the slot moves to
-                                              error, so the record leaves with a window error.
-                                              A window for a free slot, a slot in sweep or in
-                                              error is dropped with no other effect.
-window with ``tlast`` on a beat other than 31,  Dropped up to ``tlast``. The slot moves to error.
-or no ``tlast`` on beat 31
-frame mark while a record of the bank that    The parser holds the frame mark, and every packet
-it would overwrite has not retired            behind it, until the last such record has left
-                                              ``res_out``.
-configuration write while the homographies    The parser holds every packet while the rotation
-are formed                                    unit forms the homographies, so the write takes
-                                              effect after forming.
-gyro sample after a frame mark                Counts toward the next frame.
-record queue full                             ``rec_in_tready`` stays low on the first beat of a
-                                              record until an entry retires.
-result FIFO without room for a result         The next sweep waits, so ``res_out_tready`` never
-                                              stalls a sweep in progress.
-============================================ ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - window buffer: a correlator read and a beat written into the same bank in one cycle
+     - The read wins. The beat waits in the input skid register, and
+       ``win_in_tready`` drops until it is written. Reads of the other bank are
+       not affected.
+   * - record queue: writer, predictor and warp on one macro in one cycle
+     - One access a cycle on each macro, in this order of priority: record
+       write, predictor write-back, warp read, predictor read. A loser retries
+       the next cycle.
+   * - two windows for one tag
+     - The first window that completes puts the slot in state complete. A
+       second window for that tag is dropped up to its ``tlast`` and the slot
+       moves to error, so the record leaves with a window error. A window for a
+       free slot, a slot in sweep or in error is dropped with no other effect.
+   * - a window with ``tlast`` on a beat other than 31, or no ``tlast`` on beat 31
+     - Dropped up to ``tlast``. The slot moves to error.
+   * - a frame mark while a record of the bank that it would overwrite has not retired
+     - The parser holds the frame mark, and every packet behind it, until the
+       last such record has left ``res_out``.
+   * - a configuration write while the homographies are formed
+     - The parser holds every packet while the rotation unit forms the
+       homographies, so the write takes effect after forming.
+   * - a gyro sample after a frame mark
+     - It counts toward the next frame.
+   * - record queue full
+     - ``rec_in_tready`` stays low on the first beat of every packet until an
+       entry retires, because the parser cannot see a packet's type before it
+       takes the beat.
+   * - result FIFO without room for a result
+     - The next sweep waits, so ``res_out_tready`` never stalls a sweep in
+       progress.

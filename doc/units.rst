@@ -8,7 +8,8 @@ clock from ``ftm_clock_gate`` and give ``wake``, which must be high whenever
 their state has to change at the next edge. ``ftm`` opens the gate on
 ``wake | rst``. The other units run on the free clock.
 
-A ``req`` is held high until its response pulse. ``valid``/``ready`` pairs
+``ftm_recq`` and ``ftm_winbuf`` also take ``scan_en`` for their memory
+wrappers. A ``req`` is held high until its response pulse. ``valid``/``ready`` pairs
 move a transfer on an edge at which both are high. Bit layouts of words are
 those of the interface specification.
 
@@ -63,6 +64,7 @@ Port                     Dir Width
 ``rot_cmd_bank``         out 1     frame mark: the new parity
 ``rot_forming``          in  1     the parser takes no beat while this is high
 ``bank_pending``         in  2     bit p: an unretired record has parity p
+``rec_free``             in  7     free queue entries
 ======================== === ===== ===============================================
 
 ``ftm_recq``
@@ -70,6 +72,7 @@ Port                     Dir Width
 ======================== === ===== ===============================================
 ``rec_wr_*``                       from the parser
 ``bank_pending``         out 2
+``rec_free``             out 7     free entries, 0 to 64
 ``pred_avail``           out 1     an entry waits at the predict pointer
 ``pred_rd_req``          in  1     read macro 0 at the predict pointer
 ``pred_rd_valid``        out 1     pulse, with ``pred_rd_data``

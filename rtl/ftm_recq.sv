@@ -33,7 +33,7 @@ module ftm_recq
   input  logic          retire
 );
 
-  localparam int PTR_BITS = 6;             // QUEUE_DEPTH entries
+  localparam int PTR_BITS = 6;             // log2 of QUEUE_DEPTH
 
   // POINTERS
   logic [PTR_BITS:0] write_ptr;
@@ -58,8 +58,8 @@ module ftm_recq
   assign warp_busy = warp_rd_pending | warp_rd_valid;
   assign pred_busy = pred_rd_pending | pred_rd_valid;
 
-  // The parser offers a record only when rec_wr_ready is high, so the
-  // priorities can follow rec_wr_valid and stay clear of the full flag.
+  // The parser offers a record only while rec_wr_ready is high, so the
+  // priorities follow rec_wr_valid alone.
   assign record_write = rec_wr_valid & rec_wr_ready;
   assign wb_grant = pred_wb_req & ~pred_wb_done & ~rec_wr_valid;
   assign warp_grant = warp_rd_req & ~warp_busy & ~rec_wr_valid & ~wb_grant;

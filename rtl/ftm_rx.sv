@@ -185,11 +185,10 @@ module ftm_rx
   end
 
   // QUEUE ROOM
-  // Every packet start that the port takes may be a record, so it claims a
-  // queue entry until the parser writes the record or finds that it is none.
-  // The port takes no packet start without an unclaimed entry, so that
-  // rec_in_tready is already low on the first beat of a record that finds
-  // the queue full.
+  // Each packet start taken at the port may be a record, so it claims a queue
+  // entry until the parser writes the record or finds that it is none. No
+  // packet start is taken without an unclaimed entry, so rec_in_tready is
+  // already low on the first beat of a record that meets a full queue.
   logic [1:0] claims;                      // packet starts and records in flight
   logic       expect_start;                // the next port beat starts a packet
   logic       claim;

@@ -234,8 +234,8 @@ module ftm_winbuf
     logic       write_here;
     logic [7:0] addr;
 
-    // The read goes straight to the macro pins, and a write to the same
-    // bank is dropped from the cycle by we alone.
+    // A read takes the bank's pins, and a write that meets it only loses we,
+    // which keeps the path from rd_req short.
     assign read_here = rd_req & (rd_slot[0] == 1'(b));
     assign write_wanted = write_beat & (head_tag[0] == 1'(b));
     assign write_here = write_wanted & ~read_here;
