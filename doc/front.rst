@@ -122,8 +122,8 @@ G_0 cx is divided by fx before it reaches H. For row i = 0 take (F, C) =
   X_1  = sat36(rnd(G_1 * cy, 27))
   H_i2 = sat48(rnd(G_2 * 2^21 - X_0 * ifx - X_1 * ify, 9))
 
-Row 2 of G is Rc itself, kept in Q2.30 because the perspective row needs the
-extra precision.
+Row 2 of G is row 2 of Rc, kept in Q2.30 because the perspective row needs
+the extra precision.
 
 ::
 
@@ -133,22 +133,24 @@ extra precision.
   Y_1  = sat36(rnd(Rc21 * cy, 28))
   H_22 = sat48(rnd(Rc22 * 2^20 - Y_0 * ifx - Y_1 * ify, 18))
 
-Datapath
-~~~~~~~~
+Multiplier and program
+~~~~~~~~~~~~~~~~~~~~~~
 
 The unit has one 36 x 36 signed multiplier with a 76-bit accumulator in a
-four-stage pipeline: operand select and negation, four partial products of
-about 18 x 19 bits, their sum, and the accumulation. A result is rounded,
-saturated and written one cycle after its last product. A program of 141 steps
-drives it, one product a step. Each step names two operands, the sign of the
-product, and for the last product of a result the shift, the saturation width
-and the destination. A step marked hold waits until every earlier result has
-been written. The first product of a result starts the accumulator at
-2^(k-1) for a final shift k, so the shift rounds half up.
+five-stage pipeline: operand select, four partial products of about 18 x 19
+bits, their sum, the accumulation, and the rounded and saturated result. The
+result has a register of its own because it fans out to every bank and work
+register. A subtracted product is inverted and takes its one as the carry into
+the accumulator. A program of 141 steps drives the pipeline, one product a
+step. Each step names two operands, the sign of the product, and for the last
+product of a result the shift, the saturation width and the destination. A
+step marked hold waits until every earlier result has been written. The first
+product of a result starts the accumulator at 2^(k-1) for a final shift k, so
+the shift rounds half up.
 
 The steps are 28 for a gyro sample, 21 for R and 92 for each camera, which
-the program loops over with a camera counter. A gyro sample takes about 45
-cycles and a frame mark about 800.
+the program loops over with a camera counter. A gyro sample takes about 50
+cycles and a frame mark about 850.
 
 Commands
 ~~~~~~~~
@@ -186,9 +188,9 @@ camera's H from the bank of the record's parity (cameras 6 and 7 read camera
 The floor of 2^24 on w (2^-12) keeps the divisor positive for points that map
 behind the camera. Such points then clamp to the edge of the position range.
 
-The Jacobian of the mapping at (x, y) is (H_r - x' H_2) / w for the first two
-columns of row r. It uses the clamped x' and y' and is rounded half away from
-zero to Q3.14.
+Row r of the Jacobian at (x, y) is (H_r - p H_2) / w over the first two
+columns, with p = x' for row 0 and p = y' for row 1. It uses the clamped x'
+and y' and is rounded half away from zero to Q3.14.
 
 ::
 
@@ -220,15 +222,17 @@ The queue word after prediction (the unit interfaces, Queue word after
 prediction) is then written back, with g^2 and the minimum score of the
 record's bank.
 
-Datapath
-~~~~~~~~
+Multiplier and divider
+~~~~~~~~~~~~~~~~~~~~~~
 
-The multiplier is 48 x 18 signed with a 70-bit accumulator, in the same four
-stages as the rotation unit's. The 48-bit operand is cut into three 16-bit
-pieces. The bank read is registered before use, so a step that reads H waits
-one cycle after the program moves. A program of 38 steps computes w, then u
-and x', v and y', the four numerators and quotients of J, J S, S' and the
-level product g^2 max(xx', yy').
+The multiplier is 48 x 18 signed with a 70-bit accumulator, in four stages
+like the first four of the rotation unit. The 48-bit operand is cut into three
+16-bit pieces, and the few destinations are written straight from the
+accumulator. The read index and the entry are both registered, so that the
+bank read has a cycle to itself, and a step that reads H waits two cycles
+after the program moves. A program of 38 steps computes w, then u and x', v
+and y', the four numerators and quotients of J, J S, S' and the level product
+g^2 max(xx', yy').
 
 The divider forms floor((2|n| + w) / 2w) by restoring division, which is
 rha(n, w) in magnitude. It takes n from the accumulator, shifted left by 4
@@ -236,7 +240,7 @@ for a position or 14 for a Jacobian entry, and gives 18 quotient bits. A
 quotient of 2^18 or more is caught before the first step and saturates. The
 sign and the clamp are applied at the end. A division takes 22 cycles.
 
-A record takes at most about 240 cycles from the read request to the
+A record takes at most about 255 cycles from the read request to the
 write-back when slots and the request port are free, against the budget of
 320.
 
@@ -246,20 +250,21 @@ Warp
 The warp reads the whole entry between the warp and predict pointers, takes
 the roll of the record's camera from the bank of its parity, and computes the
 template of the plan (Template) two samples a cycle. Pair p covers row
-p div 4 and columns 2 (p mod 4) and 2 (p mod 4) + 1. The pipeline has six
-stages: grid point, sample position, pixel fetch, horizontal blend, vertical
-blend with rounding, and the running sums. The 10x10 patch is held in a
-register and read through a row multiplexer and then a column multiplexer.
+p div 4 and columns 2 (p mod 4) and 2 (p mod 4) + 1. The sampling pipeline
+has six stages: grid products, sample position, pixel fetch, horizontal blend,
+vertical blend with rounding, and the running sums. The 10x10 patch is held in
+a register and read through a row multiplexer and then a column multiplexer.
 The horizontal blend is h0 = p(iy, ix) (256 - fx) + p(iy, ix+1) fx, and
 likewise h1 on row iy+1, and the sample is rnd(h0 (256 - fy) + h1 fy, 16),
 which is the plan's v exactly.
 
 The running sums are the sum of the samples and the sum of their squares.
 A = 64 T2 - e^2 is formed as 64 sum(s^2) - (sum s)^2, which is the same
-number, so T2 itself is never needed. In the last cycle every stored sample
-becomes t = sample - mean in place, and e, A and the status are set.
+number, so T2 itself is never needed. After the last sample the mean, e and
+the square of the sum are registered. In the next cycle every stored sample
+becomes t = sample - mean in place, and A and the status are set.
 
-The template is ready 38 cycles after the entry is read, within the budget of
+The template is ready 39 cycles after the entry is read, within the budget of
 40. A record with lost = 1 passes in the cycle after it is read, with status 1,
 e = 0 and A = 0 and no template. A = 0 gives status 2. The warp holds
 ``tmpl_valid`` and all template outputs until ``tmpl_ready``, and reads the
@@ -307,7 +312,7 @@ Port                     Dir Width Use
 ``win_req_*``                      window request, from the unit's registers
 ``hom_bank``             out 1     the record's parity
 ``hom_camera``           out 3     the record's camera, 6 and 7 as 5
-``hom_index``            out 4     from the current program step
+``hom_index``            out 4     registered, from the current program step
 ``hom_entry``            in  48
 ``hom_g2``               in  16
 ``hom_noise``            in  24
@@ -341,18 +346,22 @@ its pointer moves.
 Size
 ----
 
-Trial synthesis at SS with LVT cells, without scan, gave the figures below.
-Each unit met a 943 ps clock by the layout estimate, and also an 850 ps clock,
-where the worst paths are the multipliers' partial products and the warp's
-sample position.
+Trial synthesis at SS with LVT cells and no scan met a 943 ps clock on each
+unit by the layout estimate. The figures below are from that run. With the
+clock tightened to 850 ps each unit still met it, and the last column gives
+the worst path at that setting. Timed as written, without the buffering and
+sizing that the estimate allows for, the netlists show up to about 100 ps of
+negative slack, mostly on high-fanout nets (the shift select and result bus of
+the rotation unit's multiplier, and the unit resets) and on minimum-size
+cells in the multipliers. This stays unchecked until placement.
 
-=========== ======= ========= ========== ========================================
-Unit        Cells   Registers Area um^2  Worst path at 850 ps
-=========== ======= ========= ========== ========================================
-``ftm_rot`` 32,600  9,405     4,823      partial product, 817 ps
-``ftm_pred`` 8,100  1,411     1,022      partial product, 825 ps
-``ftm_warp`` 12,800 2,067     1,614      sample position and store, 824 ps
-=========== ======= ========= ========== ========================================
+============ ====== ========= ========= ===================================
+Unit         Cells  Registers Area um^2 Worst path at 850 ps
+============ ====== ========= ========= ===================================
+``ftm_rot``  31,500 9,472     4,772     partial product, 828 ps
+``ftm_pred`` 7,800  1,415     997       partial product, 818 ps
+``ftm_warp`` 12,700 2,161     1,620     grid product, 831 ps
+============ ====== ========= ========= ===================================
 
 The rotation unit is dominated by its registers. The two banks hold 5,184 bits
 of homography, 384 of roll and 112 of settings, and the camera registers

@@ -206,16 +206,17 @@ module ftm_pred (
 
   assign hom_bank   = parity;
   assign hom_camera = camera;
-  assign hom_index  = step.index;
 
   // HOMOGRAPHY ENTRY
-  // The bank read is registered here and used a cycle later, so a step that
-  // reads H waits one cycle after the program moves.
+  // The index and the entry are both registered so that the bank read has a
+  // cycle to itself. A step that reads H therefore waits two cycles after the
+  // program moves.
   logic signed [47:0] h_entry;
-  logic               h_fresh;
+  logic [1:0]         h_age;
 
   always_ff @(posedge clk) begin
-    h_entry <= hom_entry;
+    hom_index <= step.index;
+    h_entry   <= hom_entry;
   end
 
   // SEQUENCER
@@ -228,15 +229,17 @@ module ftm_pred (
   logic               advance;
 
   assign issue        = (state == RUN) & (step.kind == MUL) & (~step.hold | mac_idle)
-                        & ((step.a != A_H) | h_fresh);
+                        & ((step.a != A_H) | (h_age == 2'd2));
   assign divide_start = (state == RUN) & (step.kind == DIV) & mac_idle & ~divide_busy & ~divide_done;
   assign advance      = (issue & (step.flow == NEXT)) | divide_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      h_fresh <= 1'b0;
-    end else begin
-      h_fresh <= (state == RUN) & ~advance;
+      h_age <= 2'd0;
+    end else if ((state != RUN) | advance) begin
+      h_age <= 2'd0;
+    end else if (h_age != 2'd2) begin
+      h_age <= h_age + 2'd1;
     end
   end
 

@@ -28,9 +28,10 @@ module ftm_pred_mac (
   logic               last1;
   logic               round1;
   logic               noise1;
+  logic               negate1;
   logic [3:0]         dest1;
   logic signed [47:0] a1;
-  logic signed [18:0] b1;            // negated here, so one bit wider
+  logic signed [17:0] b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,13 +43,14 @@ module ftm_pred_mac (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      first1 <= first;
-      last1  <= last;
-      round1 <= round;
-      noise1 <= noise;
-      dest1  <= dest;
-      a1     <= a;
-      b1     <= negate ? -19'(b) : 19'(b);
+      first1  <= first;
+      last1   <= last;
+      negate1 <= negate;
+      round1  <= round;
+      noise1  <= noise;
+      dest1   <= dest;
+      a1      <= a;
+      b1      <= b;
     end
   end
 
@@ -57,12 +59,13 @@ module ftm_pred_mac (
   logic               valid2;
   logic               first2;
   logic               last2;
+  logic               negate2;
   logic               round2;
   logic               noise2;
   logic [3:0]         dest2;
-  logic signed [34:0] part_high;
-  logic signed [35:0] part_middle;
-  logic signed [35:0] part_low;
+  logic signed [33:0] part_high;
+  logic signed [34:0] part_middle;
+  logic signed [34:0] part_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,6 +79,7 @@ module ftm_pred_mac (
     if (valid1) begin
       first2      <= first1;
       last2       <= last1;
+      negate2     <= negate1;
       round2      <= round1;
       noise2      <= noise1;
       dest2       <= dest1;
@@ -89,6 +93,7 @@ module ftm_pred_mac (
   logic               valid3;
   logic               first3;
   logic               last3;
+  logic               negate3;
   logic               round3;
   logic               noise3;
   logic [3:0]         dest3;
@@ -113,6 +118,7 @@ module ftm_pred_mac (
     if (valid2) begin
       first3  <= first2;
       last3   <= last2;
+      negate3 <= negate2;
       round3  <= round2;
       noise3  <= noise2;
       dest3   <= dest2;
@@ -121,15 +127,18 @@ module ftm_pred_mac (
   end
 
   // ACCUMULATE STAGE
+  // A subtracted product is inverted and gets its one as the carry in.
   logic signed [69:0] acc_base;
   logic signed [69:0] start_value;
+  logic signed [69:0] term;
 
   assign start_value = $signed({18'd0, noise3 ? noise_value : 24'd0, round3, 27'd0});
   assign acc_base    = first3 ? start_value : acc;
+  assign term        = 70'(product) ^ {70{negate3}};
 
   always_ff @(posedge clk) begin
     if (valid3) begin
-      acc <= acc_base + 70'(product);
+      acc <= acc_base + term + 70'(negate3);
     end
   end
 

@@ -1,4 +1,4 @@
-// Gyro integration and the per-frame homographies and rolls of the six cameras.
+// Rotation unit: integrates the gyro and forms each camera's homography and roll at a frame mark.
 module ftm_rot (
   input  logic        clk,
   input  logic        rst,
@@ -509,7 +509,9 @@ module ftm_rot (
   end
 
   always_ff @(posedge clk) begin
-    if (accept & (rot_cmd_type == CMD_FRAME)) begin
+    if (rst) begin
+      frame_bank <= 1'b0;
+    end else if (accept & (rot_cmd_type == CMD_FRAME)) begin
       frame_bank <= rot_cmd_bank;
     end
   end

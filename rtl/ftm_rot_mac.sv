@@ -52,8 +52,9 @@ module ftm_rot_mac (
   logic [1:0]         width1;
   logic [5:0]         dest1;
   logic [2:0]         camera1;
+  logic               negate1;
   logic signed [35:0] a1;
-  logic signed [36:0] b1;            // negated here, so one bit wider
+  logic signed [35:0] b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,12 +68,13 @@ module ftm_rot_mac (
     if (issue) begin
       first1  <= first;
       last1   <= last;
+      negate1 <= negate;
       shift1  <= shift;
       width1  <= width;
       dest1   <= dest;
       camera1 <= camera;
       a1      <= a;
-      b1      <= negate ? -37'(b) : 37'(b);
+      b1      <= b;
     end
   end
 
@@ -82,13 +84,14 @@ module ftm_rot_mac (
   logic               valid2;
   logic               first2;
   logic               last2;
+  logic               negate2;
   logic [3:0]         shift2;
   logic [1:0]         width2;
   logic [5:0]         dest2;
   logic [2:0]         camera2;
-  logic signed [36:0] part_hh;
+  logic signed [35:0] part_hh;
   logic signed [36:0] part_hl;
-  logic signed [37:0] part_lh;
+  logic signed [36:0] part_lh;
   logic [35:0]        part_ll;
 
   always_ff @(posedge clk) begin
@@ -103,13 +106,14 @@ module ftm_rot_mac (
     if (valid1) begin
       first2  <= first1;
       last2   <= last1;
+      negate2 <= negate1;
       shift2  <= shift1;
       width2  <= width1;
       dest2   <= dest1;
       camera2 <= camera1;
-      part_hh <= $signed(a1[35:18]) * $signed(b1[36:18]);
+      part_hh <= $signed(a1[35:18]) * $signed(b1[35:18]);
       part_hl <= $signed(a1[35:18]) * $signed({1'b0, b1[17:0]});
-      part_lh <= $signed({1'b0, a1[17:0]}) * $signed(b1[36:18]);
+      part_lh <= $signed({1'b0, a1[17:0]}) * $signed(b1[35:18]);
       part_ll <= a1[17:0] * b1[17:0];
     end
   end
@@ -118,6 +122,7 @@ module ftm_rot_mac (
   logic               valid3;
   logic               first3;
   logic               last3;
+  logic               negate3;
   logic [3:0]         shift3;
   logic [1:0]         width3;
   logic [5:0]         dest3;
@@ -145,6 +150,7 @@ module ftm_rot_mac (
     if (valid2) begin
       first3  <= first2;
       last3   <= last2;
+      negate3 <= negate2;
       shift3  <= shift2;
       width3  <= width2;
       dest3   <= dest2;
@@ -155,12 +161,14 @@ module ftm_rot_mac (
 
   // ACCUMULATE STAGE
   // A first product starts from half an LSB of the final shift, so the
-  // shift at the end rounds half up.
+  // shift at the end rounds half up. A subtracted product is inverted and
+  // gets its one as the carry in.
   logic signed [75:0] acc;
   logic signed [75:0] acc_base;
+  logic signed [75:0] term;
   logic [75:0]        round_bias;
   logic               done;
-  logic [3:0]         shift4;
+  logic [12:0]        shift_select;  // one-hot by shift code
   logic [1:0]         width4;
   logic [5:0]         dest4;
   logic [2:0]         camera4;
@@ -179,15 +187,17 @@ module ftm_rot_mac (
       SH31:    round_bias = 76'd1 << 30;
       SH33:    round_bias = 76'd1 << 32;
       SH46:    round_bias = 76'd1 << 45;
+      SH0:     round_bias = 76'd0;
       default: round_bias = 76'd0;
     endcase
   end
 
   assign acc_base = first3 ? $signed(round_bias) : acc;
+  assign term     = 76'(product) ^ {76{negate3}};
 
   always_ff @(posedge clk) begin
     if (valid3) begin
-      acc <= acc_base + 76'(product);
+      acc <= acc_base + term + 76'(negate3);
     end
   end
 
@@ -201,34 +211,26 @@ module ftm_rot_mac (
 
   always_ff @(posedge clk) begin
     if (valid3 & last3) begin
-      shift4  <= shift3;
-      width4  <= width3;
-      dest4   <= dest3;
-      camera4 <= camera3;
+      shift_select <= 13'd1 << shift3;
+      width4       <= width3;
+      dest4        <= dest3;
+      camera4      <= camera3;
     end
   end
 
   // ROUND AND SATURATE
+  localparam int AMOUNT [13] = '{0, 9, 14, 18, 20, 26, 27, 28, 29, 30, 31, 33, 46};
+
   logic signed [75:0] shifted;
   logic               fits;
 
   always_comb begin
-    case (shift4)
-      SH9:     shifted = acc >>> 9;
-      SH14:    shifted = acc >>> 14;
-      SH18:    shifted = acc >>> 18;
-      SH20:    shifted = acc >>> 20;
-      SH26:    shifted = acc >>> 26;
-      SH27:    shifted = acc >>> 27;
-      SH28:    shifted = acc >>> 28;
-      SH29:    shifted = acc >>> 29;
-      SH30:    shifted = acc >>> 30;
-      SH31:    shifted = acc >>> 31;
-      SH33:    shifted = acc >>> 33;
-      SH46:    shifted = acc >>> 46;
-      SH0:     shifted = acc;
-      default: shifted = acc;
-    endcase
+    shifted = 76'sd0;
+    for (int k = 0; k < 13; k++) begin
+      if (shift_select[k]) begin
+        shifted = shifted | (acc >>> AMOUNT[k]);
+      end
+    end
   end
 
   // The value fits when every bit above the sign bit of the width is a sign copy
@@ -242,22 +244,40 @@ module ftm_rot_mac (
     endcase
   end
 
+  logic signed [47:0] rounded;
+
   always_comb begin
     if (fits) begin
-      result = shifted[47:0];
+      rounded = shifted[47:0];
     end else begin
       case (width4)
-        SAT16:   result = shifted[75] ? -48'sd32768 : 48'sd32767;
-        SAT32:   result = shifted[75] ? -(48'sd1 <<< 31) : (48'sd1 <<< 31) - 48'sd1;
-        SAT36:   result = shifted[75] ? -(48'sd1 <<< 35) : (48'sd1 <<< 35) - 48'sd1;
-        default: result = shifted[75] ? -(48'sd1 <<< 47) : (48'sd1 <<< 47) - 48'sd1;
+        SAT16:   rounded = shifted[75] ? -48'sd32768 : 48'sd32767;
+        SAT32:   rounded = shifted[75] ? -(48'sd1 <<< 31) : (48'sd1 <<< 31) - 48'sd1;
+        SAT36:   rounded = shifted[75] ? -(48'sd1 <<< 35) : (48'sd1 <<< 35) - 48'sd1;
+        default: rounded = shifted[75] ? -(48'sd1 <<< 47) : (48'sd1 <<< 47) - 48'sd1;
       endcase
     end
   end
 
-  assign result_valid  = done;
-  assign result_dest   = dest4;
-  assign result_camera = camera4;
-  assign idle          = ~(valid1 | valid2 | valid3 | done);
+  // RESULT STAGE
+  // The result is registered once more because it fans out to every bank
+  // and work register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      result        <= rounded;
+      result_dest   <= dest4;
+      result_camera <= camera4;
+    end
+  end
+
+  assign idle = ~(valid1 | valid2 | valid3 | done | result_valid);
 
 endmodule

@@ -73,7 +73,7 @@ module ftm_warp (
           count <= count + 6'd1;
         end
         default: begin
-          if (count == 6'd37) begin
+          if (count == 6'd38) begin
             state <= IDLE;
           end
           count <= count + 6'd1;
@@ -98,30 +98,39 @@ module ftm_warp (
   logic [15:0]  cosine;
   logic [15:0]  sine;
   logic [3:0]   shift;
+  logic [20:0]  offset;
   logic [1:0]   search_level;
   logic [1:0]   patch_level;
+  logic [3:0]   shift_next;
 
   assign search_level = warp_rd_data[110:109];
   assign patch_level  = warp_rd_data[24:23];
+  assign shift_next   = 4'd7 - 4'(search_level) + 4'(patch_level);
 
+  // rnd(a, shift) + 1152 is (a + offset) >>> shift with this offset
   always_ff @(posedge clk) begin
     if (capture) begin
       tmpl_token <= warp_rd_data[255:0];
       patch_high <= warp_rd_data[1023:256];
       cosine     <= roll_cos;
       sine       <= roll_sin;
-      shift      <= 4'd7 - 4'(search_level) + 4'(patch_level);
+      shift      <= shift_next;
+      offset     <= (21'd1 << (shift_next - 4'd1)) + (21'd1152 << shift_next);
     end
   end
 
   assign patch = {patch_high, tmpl_token[255:224]};
 
-  // GRID POINT
+  // GRID PRODUCTS
   // Two samples a cycle: row pair[4:2], columns 2 pair[1:0] and the next one.
+  // The roll times the row and column steps is registered here and summed in
+  // the next stage.
   logic               valid_a;
   logic [4:0]         pair_a;
-  logic signed [19:0] grid_a [2];
-  logic signed [19:0] grid_b [2];
+  logic signed [19:0] cos_column [2];
+  logic signed [19:0] sin_column [2];
+  logic signed [19:0] cos_row;
+  logic signed [19:0] sin_row;
   logic [4:0]         pair;
   logic signed [4:0]  row_step;
   logic signed [4:0]  column_step [2];
@@ -144,30 +153,39 @@ module ftm_warp (
   end
 
   always_ff @(posedge clk) begin
-    pair_a <= pair;
+    pair_a  <= pair;
+    cos_row <= $signed(cosine) * row_step;
+    sin_row <= $signed(sine) * row_step;
     for (int lane = 0; lane < 2; lane++) begin
-      grid_a[lane] <= $signed(cosine) * column_step[lane] - $signed(sine) * row_step;
-      grid_b[lane] <= $signed(sine) * column_step[lane] + $signed(cosine) * row_step;
+      cos_column[lane] <= $signed(cosine) * column_step[lane];
+      sin_column[lane] <= $signed(sine) * column_step[lane];
     end
   end
 
   // SAMPLE POSITION
-  // px = 1152 + rnd(a, shift), clamped to 0 to 2304 (9.0 in Q.8)
-  function automatic logic [11:0] position(input logic signed [19:0] value, input logic [3:0] amount);
-    logic signed [20:0] biased;
-    logic signed [20:0] scaled;
-    logic signed [20:0] placed;
-    biased = 21'(value) + $signed(21'd1 << (amount - 4'd1));
-    scaled = biased >>> amount;
-    placed = scaled + 21'sd1152;
-    if (placed < 21'sd0) begin
+  // px = 1152 + rnd(a, shift) with a = cos (2c - 7) - sin (2r - 7), clamped
+  // to 0 to 2304 (9.0 in Q.8), and likewise py
+  function automatic logic [11:0] position(input logic signed [21:0] value, input logic [3:0] amount);
+    logic signed [21:0] placed;
+    placed = value >>> amount;
+    if (placed < 22'sd0) begin
       return 12'd0;
-    end else if (placed > 21'sd2304) begin
+    end else if (placed > 22'sd2304) begin
       return 12'd2304;
     end else begin
       return placed[11:0];
     end
   endfunction
+
+  logic signed [21:0] sum_a [2];
+  logic signed [21:0] sum_b [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      sum_a[lane] = 22'(cos_column[lane]) - 22'(sin_row) + $signed({1'b0, offset});
+      sum_b[lane] = 22'(sin_column[lane]) + 22'(cos_row) + $signed({1'b0, offset});
+    end
+  end
 
   logic       valid_b;
   logic [4:0] pair_b;
@@ -187,8 +205,8 @@ module ftm_warp (
   always_ff @(posedge clk) begin
     pair_b <= pair_a;
     for (int lane = 0; lane < 2; lane++) begin
-      {column_b[lane], fraction_x_b[lane]} <= position(grid_a[lane], shift);
-      {row_b[lane], fraction_y_b[lane]}    <= position(grid_b[lane], shift);
+      {column_b[lane], fraction_x_b[lane]} <= position(sum_a[lane], shift);
+      {row_b[lane], fraction_y_b[lane]}    <= position(sum_b[lane], shift);
     end
   end
 
@@ -323,11 +341,12 @@ module ftm_warp (
   logic [8:0]  store [64];
   logic [13:0] sum;
   logic [21:0] square_sum;
+  logic        settle;
   logic        finish;
   logic [7:0]  mean;
 
-  assign finish = (state == RUN) & (count == 6'd37);
-  assign mean   = 8'((15'(sum) + 15'd32) >> 6);
+  assign settle = (state == RUN) & (count == 6'd37);
+  assign finish = (state == RUN) & (count == 6'd38);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
@@ -354,11 +373,22 @@ module ftm_warp (
     end
   end
 
-  // OUTPUT
-  // A = 64 T2 - e^2 is formed as 64 sum(s^2) - sum(s)^2, which is the same number.
+  // MEAN, e AND A
+  // A = 64 T2 - e^2 is formed as 64 sum(s^2) - sum(s)^2, which is the same
+  // number. The square of the sum takes a cycle of its own.
+  logic [5:0]  residual;
+  logic [27:0] sum_squared;
   logic [27:0] energy;
 
-  assign energy = {square_sum, 6'd0} - 28'(sum * sum);
+  always_ff @(posedge clk) begin
+    if (settle) begin
+      mean        <= 8'((15'(sum) + 15'd32) >> 6);
+      residual    <= 6'(sum + 14'd32) - 6'd32;
+      sum_squared <= 28'(sum * sum);
+    end
+  end
+
+  assign energy = {square_sum, 6'd0} - sum_squared;
 
   always_ff @(posedge clk) begin
     if (capture & lost_entry) begin
@@ -366,9 +396,9 @@ module ftm_warp (
       tmpl_a      <= 28'd0;
       tmpl_status <= STATUS_NO_LEVEL;
     end else if (finish) begin
-      tmpl_e      <= 6'(sum - {mean, 6'd0});
+      tmpl_e      <= residual;
       tmpl_a      <= energy;
-      tmpl_status <= (energy == 28'd0) ? STATUS_FLAT : 4'd0;
+      tmpl_status <= ({square_sum, 6'd0} == sum_squared) ? STATUS_FLAT : 4'd0;
     end
   end
 
