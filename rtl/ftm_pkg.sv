@@ -2,7 +2,7 @@
 package ftm_pkg;
 
   // SIZING
-  parameter int ROWS = 8;                  // correlator row units, 4 or 8
+  parameter int ROWS = 4;                  // correlator row units, 4 or 8
   parameter int PASSES = 8 / ROWS;         // cycles per offset
 
   // PACKET TYPES
