@@ -1,0 +1,111 @@
+THREADS ?= 6
+BUILD ?= build/ftm
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_64x256.lib
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC = constraints/ftm.func.sdc
+STAGES = floorplan pdn scan_swap slice place scan_stitch detail_place
+
+include tools/tools.mk
+-include backend.mk
+
+.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the checksums of all that the stage reads. It is rewritten
+# only when one of them changes, so a stage reruns only when its inputs' content changed,
+# and a rebuilt file with the same content stops the chain there.
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.inputs: tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
+
+$(SYNTH_DIR)/ftm.v: $(SYNTH_DIR)/synth.inputs
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|cells, " $(SYNTH_DIR)/synth.log | head -3
+
+synth: $(SYNTH_DIR)/ftm.v
+
+# LAYOUT
+# Each stage reads the checkpoint of the one before and writes its own.
+$(FLOW_DIR)/floorplan.inputs: $(SYNTH_DIR)/ftm.v $(SDC_FUNC)
+$(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/scan_swap.inputs: $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/slice.inputs: $(FLOW_DIR)/scan_swap.odb rtl/ftm_pkg.sv
+$(FLOW_DIR)/place.inputs: $(FLOW_DIR)/slice.odb $(SDC_FUNC)
+$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC_FUNC)
+
+$(foreach stage,$(STAGES),$(eval $(FLOW_DIR)/$(stage).inputs: flow/$(stage).tcl flow/settings.tcl tools/hooks/stage.tcl))
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
+	STAGE=$* STAGE_SCRIPT=flow/$*.tcl RESULTS=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/ftm.v THREADS=$(THREADS) \
+	  $(RUN_STAGE) > $(FLOW_DIR)/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/$*.log; exit 1)
+	@echo "$*: done"
+
+$(FLOW_DIR)/detail_place.def $(FLOW_DIR)/detail_place.v: $(FLOW_DIR)/detail_place.odb
+
+flow: $(FLOW_DIR)/detail_place.odb
+	@grep -E "^(worst slack|wns|tns)" $(FLOW_DIR)/detail_place.log
+
+# CHECKS
+vt-share: $(FLOW_DIR)/detail_place.odb
+	rm -f $(BUILD)/vt_share.txt
+	VT_STAGE=synth VT_FILE=$(SYNTH_DIR)/ftm.v VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
+	  RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl
+	for stage in $(STAGES); do \
+	  VT_STAGE=$$stage VT_FILE=$(FLOW_DIR)/$$stage.odb VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
+	    RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl || exit 1; \
+	done
+	cat $(BUILD)/vt_share.txt
+
+check-floorplan: $(FLOW_DIR)/detail_place.odb
+	RESULTS=$(FLOW_DIR) THREADS=$(THREADS) $(RUN_SCRIPT) scripts/check_floorplan.tcl
+
+# The same check on a copy with one window buffer macro turned and one west pin moved to
+# the north edge. It passes only if the check fails.
+check-floorplan-bad: $(FLOW_DIR)/detail_place.odb
+	if RESULTS=$(FLOW_DIR) DAMAGE=1 THREADS=$(THREADS) $(RUN_SCRIPT) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a damaged layout"; exit 1; \
+	else \
+	  echo "check_floorplan failed the damaged layout, as it should"; \
+	fi
+
+early: $(FLOW_DIR)/detail_place.def
+	signoff run signoff/ftm.toml --early $(FLOW_DIR)/detail_place.def
+
+equiv: $(EQUIV_DIR)/pass
+
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/detail_place.def
+	IMAGE_DEF=$(FLOW_DIR)/detail_place.def IMAGE_FILE=$@ RESULTS=$(FLOW_DIR) THREADS=$(THREADS) \
+	  $(RUN_VIEWER) scripts/layout_image.tcl > $(FLOW_DIR)/placed.log 2>&1
+
+signoff-design:
+	signoff run signoff/ftm.toml --only lock,design,bench --out $(BUILD)/signoff-design
+
+# CI
+CI_CHECKS = signoff-design flow check-floorplan check-floorplan-bad vt-share early equiv
+
+ci: $(CI_CHECKS)
+
+ci-list:
+	@echo $(CI_CHECKS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,77 @@
+source [file dirname [info script]]/settings.tcl
+
+# CORNERS
+# Setup is repaired at SS and hold at FF in one session. The macros have one view, which
+# serves both corners and is derated in the constraints. A library name can be read only
+# once, so the fast corner reads a copy of each macro view under a name of its own.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+  }
+}
+file mkdir $results_dir/macro_views
+foreach master [list $winbuf_master $recq_master] {
+  set source [open $platform_dir/lib/NLDM/$master.lib]
+  set text [read $source]
+  close $source
+  set copy [open $results_dir/macro_views/${master}_ff.lib w]
+  puts -nonewline $copy [regsub "^library\\($master\\)" $text "library(${master}_ff)"]
+  close $copy
+  lappend fast_libs $results_dir/macro_views/${master}_ff.lib
+}
+
+proc read_corner_libraries {} {
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner ff $lib
+  }
+}
+
+# Stages after the clock tree time the port budgets against the tree's mean arrival.
+proc read_built_timing {} {
+  set ::clock_tree_built 1
+  read_timing
+  set_propagated_clock [all_clocks]
+}
+
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to M7 and mostly
+# on M5, which has 19, so estimates take M5.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set macro_master_pattern fakeram*
+
+# REPAIR
+set cts_setup_margin 10
+set hold_margin 12
+set scan_enable_port scan_en
+
+# GLOBAL ROUTE
+# Pin access on M2 and M3 is the tightest in ASAP7, so these layers keep more spare room.
+set route_layer_adjustments {
+  M2 0.45
+  M3 0.35
+  M4 0.20
+  M5 0.20
+  M6 0.15
+  M7 0.15
+}
+set grt_setup_margin 5
+
+# DETAIL ROUTE
+set route_end_iteration 64
+
+# FINAL
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set view_remove_cells [list $tap_master {*}$fill_masters]

@@ -1,0 +1,192 @@
+source [file dirname [info script]]/settings.tcl
+
+read_physical
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $top
+read_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# OUTLINE
+# Flops are counted at the size of their scan twins, which replace them right after this step.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The height is kept to a multiple of 2.16 um (8 rows, 45 M4 tracks), so that macros
+# flush with the north edge have their pins on the M4 tracks.
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width * $core_aspect / 2.16) * 2.16}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+set outline_file [open $results_dir/outline.txt w]
+puts $outline_file [list cell_area $cell_area macro_area $macro_area core_width $core_width core_height $core_height]
+close $outline_file
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# Each name part in the settings must pick exactly one macro of the master.
+proc find_macros {master_name parts} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != [llength $parts]} {
+    error "expected [llength $parts] $master_name macros, found [llength $names]"
+  }
+  set found {}
+  foreach part $parts {
+    set matches {}
+    foreach name $names {
+      if {[string first $part [string map {\\ ""} $name]] >= 0} {
+        lappend matches $name
+      }
+    }
+    if {[llength $matches] != 1} {
+      error "$part picks [llength $matches] $master_name macros"
+    }
+    lappend found [lindex $matches 0]
+  }
+  return $found
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Window buffer: a 2x2 group west of the correlator, one bank a column, the west column
+# with its pins to the west channel and the east column with its pins to the correlator.
+lassign [master_size $winbuf_master] winbuf_width winbuf_height
+set winbuf_x0 [expr {$core_x0 + $west_strip + $winbuf_channel}]
+set winbuf_x1 [expr {$winbuf_x0 + $winbuf_width}]
+set winbuf_y0 [expr {$core_y0 + floor(($core_height - 2 * $winbuf_height) / 2 / 2.16) * 2.16}]
+set winbuf_y1 [expr {$winbuf_y0 + $winbuf_height}]
+set winbuf_sites [list \
+  [list $winbuf_x0 $winbuf_y0 R0] \
+  [list $winbuf_x0 $winbuf_y1 R0] \
+  [list $winbuf_x1 $winbuf_y0 MY] \
+  [list $winbuf_x1 $winbuf_y1 MY]]
+foreach name [find_macros $winbuf_master $winbuf_instances] macro_site $winbuf_sites {
+  lassign $macro_site x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Record queue: two stacked pairs against the east edge, pins facing west. Macro 0 holds
+# the word that the predictor rewrites, so it goes to the south-east pair beside the predictor.
+lassign [master_size $recq_master] recq_width recq_height
+set recq_x [expr {$core_x1 - $recq_width}]
+set recq_sites [list \
+  $core_y0 \
+  [expr {$core_y0 + $recq_height}] \
+  [expr {$core_y1 - 2 * $recq_height}] \
+  [expr {$core_y1 - $recq_height}]]
+foreach name [find_macros $recq_master $recq_instances] y $recq_sites {
+  place_macro -macro_name $name -location [list $recq_x $y] -orientation R0 -exact
+}
+
+# MACRO CHECK
+# Each macro lies inside the core, overlaps no other, and stands flush with each core edge
+# or far enough from it that the rows between get taps.
+set core [$block getCoreArea]
+set least_gap [expr {round($macro_edge_gap * $dbu)}]
+set placed_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gaps [list \
+    [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
+    [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]]
+  foreach gap $gaps {
+    if {$gap < 0 || ($gap > 0 && $gap < $least_gap)} {
+      error "macro [$inst getName] is [expr {double($gap) / $dbu}] um from a core edge"
+    }
+  }
+  foreach other $placed_boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      error "macro [$inst getName] overlaps another macro"
+    }
+  }
+  lappend placed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $inst setPlacementStatus FIRM
+}
+
+# WEST STRIP
+# The parser's registers are held in the strip along the west pins. Its logic and the
+# other port registers are left to the placer.
+set strip [odb::dbRegion_create $block west_strip]
+odb::dbBox_create $strip [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $west_strip) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+$strip setRegionType INCLUSIVE
+set strip_group [odb::dbGroup_create $strip west_strip]
+foreach inst [$block getInsts] {
+  foreach prefix $west_strip_instances {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $strip_group addInst $inst
+    }
+  }
+}
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# West edge, south to north: requests, windows, records, each band sized by its pin count.
+set west_count 0
+foreach {group patterns} $west_groups {
+  set count($group) [llength [get_ports $patterns]]
+  incr west_count $count($group)
+}
+set band_y $core_y0
+foreach group {win_req win_in rec_in} {
+  set band_top [expr {$band_y + $core_height * $count($group) / double($west_count)}]
+  set_io_pin_constraint -pin_names [get_ports [dict get $west_groups $group]] \
+    -region [format "left:%.3f-%.3f" $band_y $band_top]
+  set band_y $band_top
+}
+
+# East edge: results leave between the two record queue pairs.
+set_io_pin_constraint -pin_names [get_ports $east_pins] \
+  -region [format "right:%.3f-%.3f" \
+  [expr {$core_y0 + 2 * $recq_height + $macro_halo}] [expr {$core_y1 - 2 * $recq_height - $macro_halo}]]
+
+# South edge: clock, reset and scan in the middle, clear of the record queue.
+set south_middle [expr {($core_x0 + $recq_x) / 2}]
+set_io_pin_constraint -pin_names [get_ports $south_pins] \
+  -region [format "bottom:%.3f-%.3f" [expr {$south_middle - 20}] [expr {$south_middle + 20}]]
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+write_db $results_dir/floorplan.odb

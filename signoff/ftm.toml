@@ -1,0 +1,43 @@
+include = "signoff/ftm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ftm/synth/ftm.v"
+def = "build/ftm/flow/final.def"
+gds = "build/ftm/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ftm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ftm.shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains' ends are plain south-edge ports in functional mode, with the budgets of
+# rst_n and of the west outputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
