@@ -1,4 +1,5 @@
 THREADS ?= 6
+SIGNOFF_CORES ?= 12
 BUILD ?= build/ftm
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
@@ -15,7 +16,7 @@ STAGES = floorplan pdn scan_swap slice place scan_stitch detail_place
 include tools/tools.mk
 -include backend.mk
 
-.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design clean FORCE
+.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -99,8 +100,12 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/detail_place.def
 signoff-design:
 	signoff run signoff/ftm.toml --only lock,design,bench --out $(BUILD)/signoff-design
 
+# Mutants repeat every bench run for each of 50 mutants, so they get the most cores.
+signoff-function:
+	signoff run signoff/ftm.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-function
+
 # CI
-CI_CHECKS = signoff-design flow check-floorplan check-floorplan-bad vt-share early equiv
+CI_CHECKS = signoff-design signoff-function flow check-floorplan check-floorplan-bad vt-share early equiv
 
 ci: $(CI_CHECKS)
 

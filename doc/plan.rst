@@ -261,17 +261,22 @@ Floorplan
 
 We size the core for 54% utilization, counted as cells and macros over the
 core at the floorplan. The plan assumed about 8,500 um^2 of cells at 50,000
-cells with scan, and the macros take 11,842 um^2 (four 16.72 x 84 um and four
-33.25 x 46.8 um), so the core is near 37,600 um^2, or about 164 um from west
-to east by 230 um from south to north at 1.4:1. The first synthesis fixes the
-numbers (runs/).
+cells. The first synthesis at ROWS = 4 gave 117,378 cells and 18,839 um^2
+with the scan flops swapped in (runs/synth-rows.rst), and the macros take
+11,842 um^2 (four 16.72 x 84 um and four 33.25 x 46.8 um). At 54% the core
+is 56,800 um^2, which at 1.4:1 gives 201.5 um from west to east by 283.0 um
+from south to north. The die adds a margin of 2.16 um on each side
+(205.8 x 287.3 um).
 
 - A west strip of about 16 um holds the port registers and the packet
   parser. Its pins are on M4 and M6 in three groups: ``rec_in`` north,
   ``win_in`` in the middle and ``win_req`` south.
 - The window buffer's four macros form a 2x2 group in the west third, one
-  bank a column, pixels 16 to 31 north and 0 to 15 south. Their pin edges
-  face a channel of at least 12 um that holds the write and read registers.
+  bank a column, pixels 16 to 31 north and 0 to 15 south. The two columns
+  stand back to back. The west column's pins face a 12 um channel beside the
+  west strip, where the write registers sit, and the east column's pins face
+  the correlator. Nets of each bank that must reach the far side cross the
+  macros on M5 to M7.
 - The correlator is a full-height band east of the window buffer, row units
   stacked from south to north. Its window, staging, template, product, row
   sum, C, S1 and S2 registers are placed and fixed in bit-slice columns by
@@ -282,7 +287,7 @@ numbers (runs/).
   south-east corner, pins facing west. The warp sits by the northern pair,
   the predictor and rotation unit by the southern one.
 - The normalizer, peak unit and formatter lie between the correlator and the
-  east edge. The ``res_out`` pins use the 43 um of east edge between the two
+  east edge. The ``res_out`` pins use the 91 um of east edge between the two
   record queue columns.
 - Macros sit flush with the core edge or at least 14 um from it, because
   shorter rows get no tap.
