@@ -16,7 +16,7 @@ STAGES = floorplan pdn scan_swap slice place scan_stitch detail_place
 include tools/tools.mk
 -include backend.mk
 
-.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function clean FORCE
+.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -74,6 +74,15 @@ vt-share: $(FLOW_DIR)/detail_place.odb
 	done
 	cat $(BUILD)/vt_share.txt
 
+# The share check on a four-cell netlist, three of them SLVT. It passes only if the check fails.
+vt-share-bad:
+	if VT_STAGE=bad VT_FILE=tests/cases/vt_bad/ftm.v VT_TABLE=$(BUILD)/vt_share_bad.txt THREADS=1 \
+	  RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl; then \
+	  echo "vt_share passed a netlist that is 75% SLVT"; exit 1; \
+	else \
+	  echo "vt_share failed the SLVT-heavy netlist, as it should"; \
+	fi
+
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	RESULTS=$(FLOW_DIR) THREADS=$(THREADS) $(RUN_SCRIPT) scripts/check_floorplan.tcl
 
@@ -105,7 +114,7 @@ signoff-function:
 	signoff run signoff/ftm.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-function
 
 # CI
-CI_CHECKS = signoff-design signoff-function flow check-floorplan check-floorplan-bad vt-share early equiv
+CI_CHECKS = signoff-design signoff-function flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
 
 ci: $(CI_CHECKS)
 
