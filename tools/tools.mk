@@ -31,3 +31,8 @@ $(EQUIV_DIR)/pass: $(FLOW_DIR)/detail_place.v $(SYNTH_DIR)/ftm.v tools/equiv_pre
 	  (tail -20 $(EQUIV_DIR)/eqcheck.log; exit 1)
 	tail -3 $(EQUIV_DIR)/eqcheck.log
 	touch $@
+
+# SIMULATION
+# Poppy runs the project's own four-state and gate-level benches. The sign-off command
+# runs the testbench in Verilator by itself.
+SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(THREADS)
