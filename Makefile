@@ -16,7 +16,7 @@ STAGES = floorplan pdn scan_swap slice place scan_stitch detail_place
 include tools/tools.mk
 -include backend.mk
 
-.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad clean FORCE
+.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -83,6 +83,11 @@ vt-share-bad:
 	  echo "vt_share failed the SLVT-heavy netlist, as it should"; \
 	fi
 
+# No control output of the RTL may be unknown after reset; the script also runs a copy with
+# one reset missing, which must fail.
+xcheck:
+	SIMULATE="$(SIMULATE)" XCHECK_DIR=$(BUILD)/xcheck sh scripts/xcheck.sh
+
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	RESULTS=$(FLOW_DIR) THREADS=$(THREADS) $(RUN_SCRIPT) scripts/check_floorplan.tcl
 
@@ -114,7 +119,7 @@ signoff-function:
 	signoff run signoff/ftm.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-function
 
 # CI
-CI_CHECKS = signoff-design signoff-function flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
+CI_CHECKS = signoff-design signoff-function xcheck flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
 
 ci: $(CI_CHECKS)
 

@@ -767,6 +767,7 @@ module ftm_tb;
         add_case("directed");
         add_case("frame");
         add_case("framing");
+        add_case("banks");
       end
     endcase
   endtask

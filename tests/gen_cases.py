@@ -8,7 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from ftm_model import packets, stream  # noqa: E402
+from ftm_model import front, packets, stream  # noqa: E402
 
 MASK64 = (1 << 64) - 1
 WORKLOAD = 1
@@ -109,6 +109,24 @@ ROTATIONS = (
     ((UNIT, 0, 0), (0, S60, C60), (0, -C60, S60)),
 )
 
+# Roll of 20 degrees about the optical axis
+C20 = 15396
+S20 = 5604
+
+
+def compose(first, second):
+    return tuple(tuple((sum(first[i][k] * second[k][j] for k in range(3)) + (1 << 13)) >> 14
+                       for j in range(3)) for i in range(3))
+
+
+def about_z(cos, sin):
+    return ((cos, -sin, 0), (sin, cos, 0), (0, 0, UNIT))
+
+
+# The same mounts turned about their optical axes, so that rows 0 and 1 of E both mix x and y
+ROLLED = tuple(compose(rotation, about_z(C20, S20 if k % 2 else -S20))
+               for k, rotation in enumerate(ROTATIONS))
+
 FOCALS = (400.0, 380.5, 420.25, 450.0, 360.75, 512.0)
 CENTRES = ((320.0, 240.0), (318.5, 241.25), (322.0, 238.5),
            (320.25, 240.75), (319.0, 239.0), (321.5, 242.0))
@@ -129,6 +147,47 @@ def pack16(values):
     return word
 
 
+# BANK REPLAY
+
+class Settings(stream.Stream):
+    """The parser and rotation unit alone, to read a bank while a case is built."""
+
+    def __init__(self):
+        super().__init__(None)
+
+    def record(self, record):
+        pass
+
+
+# PREDICTOR ROUNDING
+
+def depends_on_low_bits(numerator, shift, w, limit):
+    # The divider's dividend is (|n| << shift) + w over 2w. A quotient within 2^18 of a step
+    # changes when the last 18 dividend bits are cleared or all set.
+    dividend = (abs(numerator) << shift) + w
+    quotient = dividend // (2 * w)
+    if quotient >= limit:
+        return False
+    cleared = dividend >> 18 << 18
+    return cleared // (2 * w) != quotient or (cleared | 0x3FFFF) // (2 * w) != quotient
+
+
+def on_rounding_edge(h, x, y):
+    u = h[0] * x + h[1] * y + h[2] * 16
+    v = h[3] * x + h[4] * y + h[5] * 16
+    w = h[6] * x + h[7] * y + h[8] * 16
+    if u <= 0 or v <= 0 or w < front.W_FLOOR:
+        return False
+    px = front.rha(16 * u, w)
+    py = front.rha(16 * v, w)
+    if px > 65535 or py > 65535:
+        return False
+    numerators = (16 * h[0] - px * h[6], 16 * h[1] - px * h[7],
+                  16 * h[3] - py * h[6], 16 * h[4] - py * h[7])
+    return (depends_on_low_bits(u, 5, w, 65536) or depends_on_low_bits(v, 5, w, 65536)
+            or any(depends_on_low_bits(n, 15, w, 1 << 17) for n in numerators))
+
+
 # CASE BUILDER
 
 class Case:
@@ -142,6 +201,9 @@ class Case:
         self.next_id = 0x100 + (seed & 0xFF) * 0x100
         self.shadow = {"g2": 2304, "q": 0}
         self.active = dict(self.shadow)
+        self.frames = 0
+        self.minimums = []
+        self.pairs = []
 
     # PACKETS
 
@@ -163,16 +225,23 @@ class Case:
         self.config(0x81, int(noise * 256))
         self.config(0x82, int(minimum * 32768) & 0xFFFF)
 
-    def cameras(self, focals=FOCALS, centres=CENTRES):
+    def cameras(self, focals=FOCALS, centres=CENTRES, rotations=ROTATIONS, keep=()):
+        # Cameras in keep leave their intrinsics at the reset values
         for camera in range(6):
             base = 16 * camera
-            focal = q16(focals[camera])
-            centre_x, centre_y = centres[camera]
-            self.config(base + 0, focal | focal << 32)
-            self.config(base + 1, q16(centre_x) | q16(centre_y) << 32)
-            self.config(base + 2, inverse(focal) | inverse(focal) << 32, reserved=True)
+            if camera not in keep:
+                focal = q16(focals[camera])
+                centre_x, centre_y = centres[camera]
+                self.config(base + 0, focal | focal << 32)
+                self.config(base + 1, q16(centre_x) | q16(centre_y) << 32)
+                self.config(base + 2, inverse(focal) | inverse(focal) << 32, reserved=True)
             for row in range(3):
-                self.config(base + 3 + row, pack16(ROTATIONS[camera][row]))
+                self.config(base + 3 + row, pack16(rotations[camera][row]))
+
+    def minimum_between_scores(self):
+        # The value is chosen in run(), once the scores of the next frame are known
+        self.minimums.append((len(self.beats), self.frames + 1))
+        self.config(0x82, 0x8000)
 
     def gyro(self, count, rate, interval=3495, bias=(0, 0, 0)):
         for _ in range(count):
@@ -182,6 +251,13 @@ class Case:
     def frame(self):
         self.send(packets.frame_packet(self.filler(True)))
         self.active = dict(self.shadow)
+        self.frames += 1
+
+    def bank(self):
+        settings = Settings()
+        for last, data in self.beats:
+            settings.beat(last, data)
+        return settings.rotation.banks[settings.parity]
 
     # RECORDS
 
@@ -230,6 +306,18 @@ class Case:
         return self.record(camera, 0, covariance=(5000 << 8, 0, 4000 << 8),
                            expect=stream.NO_LEVEL)
 
+    def rounding_edges(self, camera, count):
+        # Lost records report x', y' and S' = J S J^T, so a quotient that is one off shows
+        homography = self.bank().h[camera]
+        found = 0
+        while found < count:
+            x = self.random.between(48 * 16, 592 * 16)
+            y = self.random.between(48 * 16, 432 * 16)
+            if on_rounding_edge(homography, x, y):
+                self.record(camera, 0, x=x, y=y, covariance=(5000 << 8, 900 << 8, 4000 << 8),
+                            expect=stream.NO_LEVEL)
+                found += 1
+
     # WINDOWS
 
     def fetch(self, record, token, frame):
@@ -256,6 +344,12 @@ class Case:
 
     def run(self):
         model = stream.run(self.beats, self.fetch)
+        if self.minimums:
+            # Scores do not depend on the minimum, so a second run only moves statuses 0, 5 and 6
+            for index, frame in self.minimums:
+                value = self.closest_pair(model, frame)
+                self.beats[index] = packets.config_packet(0x82, value & 0xFFFF)[0]
+            model = stream.run(self.beats, self.fetch)
         modes = list(model.modes)
         for k, mode in enumerate(modes):
             if stream.delivery(mode) == stream.DUPLICATE:
@@ -265,7 +359,26 @@ class Case:
         self.check(model)
         return model, modes
 
+    def closest_pair(self, model, frame):
+        # The minimum is the higher of the two closest peak scores that reach the score test,
+        # taken from the lower half so that most records of the frame pass it
+        scores = sorted((entry["result"]["score"], entry["record"]["id"]) for entry in model.trace
+                        if entry["frame"] == frame and entry["result"]["status"] in (0, 6))
+        lower = scores[:(len(scores) + 1) // 2]
+        gaps = [(high[0] - low[0], low, high) for low, high in zip(lower, lower[1:])
+                if high[0] > low[0]]
+        if not gaps:
+            raise SystemExit(f"{self.name}: frame {frame} has no two distinct peak scores")
+        gap, low, high = min(gaps)
+        self.pairs.append((frame, low[1], high[1], high[0]))
+        return high[0]
+
     def check(self, model):
+        statuses = {entry["record"]["id"]: entry["result"]["status"] for entry in model.trace}
+        for frame, low, high, minimum in self.pairs:
+            if statuses[low] != 5 or statuses[high] == 5:
+                raise SystemExit(f"{self.name}: the minimum {minimum} of frame {frame} does not "
+                                 f"split records {low:#06x} and {high:#06x}")
         for entry in model.trace:
             plan = self.plans[entry["record"]["id"]]
             result = entry["result"]
@@ -550,7 +663,46 @@ def workload():
     return case
 
 
-CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload}
+def banks():
+    case = Case("banks", 67)
+
+    # Frame 0 on the reset banks, with the patch scaled by 8 and by 1/8
+    for camera in range(6):
+        case.record(camera, 3, patch_level=0)
+        case.record(camera, 0, patch_level=3)
+
+    # Rolled mounts, camera 0 on its reset intrinsics, and a turn that rolls every camera
+    case.cameras(rotations=ROLLED, keep=(0,))
+    case.minimum_between_scores()
+    case.config(0x80, 10 << 8)
+    case.config(0x81, 64)
+    case.gyro(5, 300, interval=16000, bias=(3000, 5000, 12000))
+    case.frame()
+    for k in range(24):
+        case.record(k % 6, (0, 1, 0, 2)[k // 6])
+
+    # Frame 2 turns the other way, and an unlisted write follows the minimum
+    case.gyro(4, 300, interval=16000, bias=(-6000, 2000, -9000))
+    case.config(0x80, 12 << 8)
+    case.minimum_between_scores()
+    case.config(0x57, case.random.next())
+    case.frame()
+    for k in range(12):
+        case.record(k % 6, k % 3)
+    for camera in (0, 3):
+        case.rounding_edges(camera, 2)
+
+    # Frame 3 takes its gyro samples after the minimum
+    case.minimum_between_scores()
+    case.gyro(3, 300, interval=20000, bias=(0, -4000, 10000))
+    case.frame()
+    for k in range(12):
+        case.record((k + 3) % 6, k % 2)
+    return case
+
+
+CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload,
+         "banks": banks}
 
 
 def main():
