@@ -26,9 +26,10 @@ plusargs (tb/README.rst).
        settings are kept in two banks. A frame mark waits at the parser
        until its bank has no unretired record, and the parser holds every
        packet while the homographies are formed.
-     - ``test=frame``: a full queue of frame N, then gyro samples,
+     - Case ``frame`` in ``test=directed``, ``test=stress`` and
+       ``test=order``: a full queue of frame N, then gyro samples,
        configuration writes and a frame mark for N+1, every result checked
-       against the model.
+       against the model. ``test=queue`` holds the queue full across it.
    * - 2
      - The rounded-mean template is not zero-sum (e = 31 for 33 samples of
        100 and 31 of 101), so a bright flat window scores about 1.26e6
@@ -37,8 +38,9 @@ plusargs (tb/README.rst).
      - The warp gives e, and the normalizer uses N = 64 C - e S1 and
        (64 T2 - e^2)(64 S2 - S1^2), the exact squared NCC. A flat window
        scores 0.
-     - ``test=directed``: templates with e of both signs against a bright
-       flat area and a clipped area.
+     - Case ``directed`` in ``test=directed``: templates with e = 31 and
+       e = -31 against a bright flat area (200 with one 201) and a clipped
+       area (255).
    * - 3
      - A staging row that rotates with the working rows reaches turn 10 at
        the line change where turn 0 is needed, so row 7 gets pixels 10 to 17
@@ -47,8 +49,9 @@ plusargs (tb/README.rst).
      - Only the working rows rotate. The staging row holds still and is
        loaded turned by 24 before an even line ends and by 0 before an odd
        line ends.
-     - ``test=directed``: all 32 window rows distinct, true peaks on even
-       and odd lines past line 2; ``test=workload`` against the model.
+     - Case ``directed``: all 32 window rows distinct, true peaks on even
+       and odd lines from line 3 to 21 and beside the serpentine turns;
+       ``test=workload`` against the model.
    * - 4
      - In serpentine order the upper neighbour of a peak at (20, 6) arrived
        41 scores earlier, and the fit and gate of one sweep overlap the next.
@@ -56,7 +59,7 @@ plusargs (tb/README.rst).
      - A one-line score buffer indexed by x gives the upper neighbour, the
        lower one is captured on arrival, and the peak and its neighbours are
        copied at the end of the sweep for the fit and gate.
-     - ``test=directed`` (interior peaks on even and odd lines) and
+     - Case ``directed`` (interior peaks on even and odd lines) and
        back-to-back features in ``test=workload``.
    * - 5
      - Sixteen slots at 640 cycles a feature cover a fetch latency of about
@@ -77,8 +80,8 @@ plusargs (tb/README.rst).
      - Each slot has a state and a row count, beats are accepted only for an
        awaited or filling slot, framing faults give a window error, and a
        sweep starts only on a complete window.
-     - ``test=framing``: short, long, unrequested and duplicate windows and a
-       400-cycle stall in mid-window.
+     - ``test=framing``: short, long, unrequested and duplicate windows, and
+       a 400-cycle pause after the 16th row of every third window.
    * - 7
      - A reset while the rotation unit or predictor is gated gives their
        control registers no edge, so after reset the predictor uses old
@@ -86,23 +89,25 @@ plusargs (tb/README.rst).
      - serious
      - Each unit's clock gate is open while the unit is in reset. The
        quaternion and the integration state are reset as control registers.
-     - ``test=reset``: reset while idle, during a held prediction and in
-       mid-traffic; the four-state run.
+     - ``test=reset``: reset while idle, with a request held at
+       ``win_req`` and in mid-traffic; the four-state check
+       (``make xcheck``).
    * - 8
      - The kit's model of ``fakeram_256x128`` ORs each write into the old
        word, so a reused slot reads the OR of two windows.
      - serious
      - The project's own models of both macros, with a plain write, read
        data in the next cycle and unknown data while ``ce_in`` is low.
-     - slot reuse in ``test=workload``.
+     - Slot reuse in every case of more than 16 records, and in
+       ``test=workload``.
    * - 9
      - The port registers clear at the third edge after ``rst_n`` falls, so a
        beat can be accepted during a two-cycle reset pulse.
      - minor
      - The interface specification states the lag in both directions, and
        the ports are low for exactly that interval.
-     - ``test=reset``: one-cycle and long pulses and an access in the first
-       cycle after each reset.
+     - ``test=reset``: one-cycle, 3-, 5- and 40-cycle pulses and an access
+       in the first cycle after each reset.
    * - 10
      - Record queue pairs side by side against the north and south edges
        leave 15.5 um for 1,042 pins between them, or push their logic into
@@ -116,5 +121,5 @@ plusargs (tb/README.rst).
      - A record lost at prediction could leave ahead of earlier records.
      - minor
      - It takes no slot but keeps its place in the result order.
-     - ``test=directed``: a covariance that no level covers, between tracked
-       records.
+     - Cases ``directed`` and ``framing``: covariances that no level
+       covers, between tracked records.
