@@ -7,9 +7,26 @@ set stage_checks {
   place        {clocked timed}
   scan_stitch  {}
   detail_place {placement power_grid clocked timed}
+  cts          {placement clocked timed}
+  global_route {placement clocked timed}
+  detail_route {placement routed clocked timed}
+  eco          {placement routed clocked timed}
+  final        {placement power_grid routed route_violations clocked timed}
+}
+
+# MESSAGES LET THROUGH
+# From the clock tree on, the stages load the SS and FF libraries together, and the
+# checks' own reports, which name no corner, take the first one. The technology LEF's
+# density rules on M5 and Pad are held by no routing step and bear on fill alone.
+set allowed {}
+if {$::env(STAGE) in {cts global_route detail_route eco final}} {
+  lappend allowed STA-1556
+}
+if {$::env(STAGE) in {detail_route eco final}} {
+  lappend allowed DRT-9890
 }
 if {[dict exists $stage_checks $::env(STAGE)]} {
-  check_run [dict get $stage_checks $::env(STAGE)]
+  check_run -allow $allowed [dict get $stage_checks $::env(STAGE)]
 }
 
 # STAGE
