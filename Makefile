@@ -13,13 +13,13 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC = constraints/ftm.func.sdc
 STAGES = floorplan pdn scan_swap slice place scan_stitch detail_place
 
-include tools/tools.mk
--include backend.mk
-
-.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck clean FORCE
-.DELETE_ON_ERROR:
-
 all: flow
+
+include tools/tools.mk
+include backend.mk
+
+.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
+.DELETE_ON_ERROR:
 
 # CONTENT STAMPS
 # A stage's .inputs file holds the checksums of all that the stage reads. It is rewritten
@@ -64,11 +64,11 @@ flow: $(FLOW_DIR)/detail_place.odb
 	@grep -E "^(worst slack|wns|tns)" $(FLOW_DIR)/detail_place.log
 
 # CHECKS
-vt-share: $(FLOW_DIR)/detail_place.odb
+vt-share: $(FLOW_DIR)/final.odb
 	rm -f $(BUILD)/vt_share.txt
 	VT_STAGE=synth VT_FILE=$(SYNTH_DIR)/ftm.v VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
 	  RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl
-	for stage in $(STAGES); do \
+	for stage in $(STAGES) $(BACKEND_STAGES); do \
 	  VT_STAGE=$$stage VT_FILE=$(FLOW_DIR)/$$stage.odb VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
 	    RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl || exit 1; \
 	done
@@ -117,6 +117,20 @@ signoff-design:
 # Mutants repeat every bench run for each of 50 mutants, so they get the most cores.
 signoff-function:
 	signoff run signoff/ftm.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-function
+
+# SIGN-OFF
+# The whole sign-off of the routed block, then every check of the project's own. Each
+# runs even when one before it fails, and the target fails if any did. The sign-off
+# command gets few cores, since its largest steps need about 10 GB each.
+SIGNOFF_JOBS ?= 3
+OWN_CHECKS = xcheck vt-share vt-share-bad check-floorplan check-floorplan-bad clock-report \
+  slice-check slice-check-bad scan-flush scan-flush-bad
+
+signoff: backend
+	failed=""; \
+	signoff run signoff/ftm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-full || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CI
 CI_CHECKS = signoff-design signoff-function xcheck flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv

@@ -54,18 +54,23 @@ set macro_master_pattern fakeram*
 
 # REPAIR
 set cts_setup_margin 10
-set hold_margin 12
 set scan_enable_port scan_en
+set hold_margin 12
 
 # GLOBAL ROUTE
-# Pin access on M2 and M3 is the tightest in ASAP7, so these layers keep more spare room.
+# The slice columns hold a register in every row, and their pins and the M2 rails fill
+# the horizontal layers there. With 0.25 or more on these layers, the router detoured the
+# columns' nets and clock branches around up to 1,400 overfull edges. The estimates then
+# read up to 60 ps more clock latency in the correlator and up to 300 ps of lost setup,
+# none of which the detailed route showed. The horizontal layers (M2, M4, M6) therefore
+# keep little in reserve.
 set route_layer_adjustments {
-  M2 0.45
-  M3 0.35
-  M4 0.20
-  M5 0.20
-  M6 0.15
-  M7 0.15
+  M2 0.10
+  M3 0.25
+  M4 0.05
+  M5 0.15
+  M6 0.00
+  M7 0.10
 }
 set grt_setup_margin 5
 
@@ -73,5 +78,17 @@ set grt_setup_margin 5
 set route_end_iteration 64
 
 # FINAL
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set view_remove_cells [list $tap_master {*}$fill_masters]
+
+# SLACK SUMMARY
+# Setup is judged at SS and hold at FF. With two corners loaded, only these figures name
+# their corner, so every stage ends with them.
+proc report_corner_slacks {} {
+  puts [format "wns ss %.2f" [expr {min(0, [worst_slack -max -scene ss])}]]
+  puts [format "tns ss %.2f" [total_negative_slack -max -scene ss]]
+  puts [format "worst setup ss %.2f" [worst_slack -max -scene ss]]
+  puts [format "worst hold ff %.2f" [worst_slack -min -scene ff]]
+  puts [format "worst hold ss %.2f" [worst_slack -min -scene ss]]
+  puts [format "tns hold ff %.2f" [total_negative_slack -min -scene ff]]
+}

@@ -87,9 +87,9 @@ proc master_size {master_name} {
 # with its pins to the west channel and the east column with its pins to the correlator.
 lassign [master_size $winbuf_master] winbuf_width winbuf_height
 set winbuf_x0 [expr {$core_x0 + $west_strip + $winbuf_channel}]
-set winbuf_x1 [expr {$winbuf_x0 + $winbuf_width}]
-set winbuf_y0 [expr {$core_y0 + floor(($core_height - 2 * $winbuf_height) / 2 / 2.16) * 2.16}]
-set winbuf_y1 [expr {$winbuf_y0 + $winbuf_height}]
+set winbuf_x1 [expr {$winbuf_x0 + $winbuf_width + $macro_gap}]
+set winbuf_y0 [expr {$core_y0 + floor(($core_height - 2 * $winbuf_height - $macro_gap) / 2 / 2.16) * 2.16}]
+set winbuf_y1 [expr {$winbuf_y0 + $winbuf_height + $macro_gap}]
 set winbuf_sites [list \
   [list $winbuf_x0 $winbuf_y0 R0] \
   [list $winbuf_x0 $winbuf_y1 R0] \
@@ -106,8 +106,8 @@ lassign [master_size $recq_master] recq_width recq_height
 set recq_x [expr {$core_x1 - $recq_width}]
 set recq_sites [list \
   $core_y0 \
-  [expr {$core_y0 + $recq_height}] \
-  [expr {$core_y1 - 2 * $recq_height}] \
+  [expr {$core_y0 + $recq_height + $macro_gap}] \
+  [expr {$core_y1 - 2 * $recq_height - $macro_gap}] \
   [expr {$core_y1 - $recq_height}]]
 foreach name [find_macros $recq_master $recq_instances] y $recq_sites {
   place_macro -macro_name $name -location [list $recq_x $y] -orientation R0 -exact
@@ -180,7 +180,8 @@ foreach group {win_req win_in rec_in} {
 # East edge: results leave between the two record queue pairs.
 set_io_pin_constraint -pin_names [get_ports $east_pins] \
   -region [format "right:%.3f-%.3f" \
-  [expr {$core_y0 + 2 * $recq_height + $macro_halo}] [expr {$core_y1 - 2 * $recq_height - $macro_halo}]]
+  [expr {$core_y0 + 2 * $recq_height + $macro_gap + $macro_halo}] \
+  [expr {$core_y1 - 2 * $recq_height - $macro_gap - $macro_halo}]]
 
 # South edge: clock, reset and scan in the middle, clear of the record queue.
 set south_middle [expr {($core_x0 + $recq_x) / 2}]

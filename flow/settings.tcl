@@ -57,6 +57,7 @@ set west_strip 16.0             ;# port registers and parser
 set west_strip_instances {u_rx.}
 set winbuf_channel 12.0         ;# window buffer write and read registers
 set macro_halo 2.0
+set macro_gap 2.16              ;# between neighbouring macros, which the kit's abstracts do not allow to abut
 set macro_edge_gap 14.0         ;# least gap to the core edge that still gets taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

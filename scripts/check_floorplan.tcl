@@ -120,8 +120,9 @@ foreach inst $recq {
   lappend recq_bottoms [$box yMin]
 }
 set recq_height [[[lindex $recq 0] getMaster] getHeight]
-set corner_bottoms [list [$core yMin] [expr {[$core yMin] + $recq_height}] \
-  [expr {[$core yMax] - 2 * $recq_height}] [expr {[$core yMax] - $recq_height}]]
+set gap [expr {round($macro_gap * $dbu)}]
+set corner_bottoms [list [$core yMin] [expr {[$core yMin] + $recq_height + $gap}] \
+  [expr {[$core yMax] - 2 * $recq_height - $gap}] [expr {[$core yMax] - $recq_height}]]
 result recq_corners [expr {[lsort -integer $recq_bottoms] eq $corner_bottoms}] \
   "two stacked pairs, flush with the south-east and north-east corners"
 

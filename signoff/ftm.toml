@@ -1,10 +1,14 @@
 include = "signoff/ftm.limits.toml"
 design = "design.json"
 
+# A run may judge a saved copy of the layout with -D layout=FOLDER.
+[vars]
+layout = "build/ftm/flow"
+
 [files]
 synth = "build/ftm/synth/ftm.v"
-def = "build/ftm/flow/final.def"
-gds = "build/ftm/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
