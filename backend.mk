@@ -36,7 +36,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def flow/gds.py
 	GDS_DEF=$(FLOW_DIR)/final.def GDS_FILE=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY="fakeram.*" \
 	  klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
@@ -98,11 +98,11 @@ slice-check-bad: $(FLOW_DIR)/final.odb
 	  echo "slice_check failed the moved register, as it should"; \
 	fi
 
-scan-flush: $(FLOW_DIR)/final.v
+scan-flush: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v
 	FLOW_DIR=$(FLOW_DIR) SIMULATE="$(SIMULATE)" sh scripts/scan_flush.sh
 
 # The same shift with one chain cut in a copy of the netlist. It passes only if the shift fails.
-scan-flush-bad: $(FLOW_DIR)/final.v
+scan-flush-bad: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v
 	if FLOW_DIR=$(FLOW_DIR) SCAN_CUT=1 SCAN_FLUSH_DIR=$(FLOW_DIR)/scan_flush_cut SIMULATE="$(SIMULATE)" sh scripts/scan_flush.sh; then \
 	  echo "scan_flush passed a cut chain"; exit 1; \
 	else \
