@@ -107,8 +107,9 @@ set slice_groups {
   s1_q         2.16
   s2_q         2.16
 }
-set slice_column_gap 0.54       ;# between the columns of one group, 10 sites
+set slice_column_gap 2.16       ;# between the columns of one group, 40 sites
 set slice_x0_gap 2.16           ;# from the window buffer's east channel to the first column
+set slice_row_step 2           ;# registers on every second row, to leave tracks between them
 
 # SCAN
 set scan_chains 8

@@ -149,7 +149,7 @@ foreach {group gap} $slice_groups {
         set site_x [expr {$x + $column * $pitch}]
         set site_y [expr {$core_y0 + $row * $row_height}]
         set orient [free_site $site_x $site_y [[$inst getMaster] getWidth]]
-        incr row
+        incr row $slice_row_step
         if {$orient ne ""} {
           break
         }
