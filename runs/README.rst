@@ -45,8 +45,38 @@ clock tree. Area is the cell area placed in the core, without macros.
      - not run
      - 31,698 with macros' share of rows (56%)
 
+   * - route-first
+     - 2f99bbb
+     - final, GDS, views
+     - 0 (worst path +9.1)
+     - 0
+     - +5.8 (FF)
+     - 186 tracks
+     - 0
+     - 33,423 with macros (59%)
+   * - slice-spread (gap 2.16 um)
+     - trial, adopted in 9120a0f
+     - final
+     - 0 (worst path +37.4)
+     - 0
+     - +7.7 (FF)
+     - 32 tracks
+     - 0
+     - 33,295 with macros (58%)
+   * - slice-spread (gap and every second row)
+     - trial, adopted in 9120a0f
+     - final
+     - 0 (worst path +10.1)
+     - 0
+     - +4.4 (FF)
+     - 1 track
+     - 0
+     - see route-second
+
 Records
 -------
 
 - synth-rows.rst: the first synthesis and the choice of ROWS.
 - place-first.rst: the first placement on the designed floorplan.
+- route-first.rst: the first routed block, the two faults of the first
+  back-end pass, and the overflow that the slice columns left.
