@@ -64,11 +64,14 @@ flow: $(FLOW_DIR)/detail_place.odb
 	@grep -E "^(worst slack|wns|tns)" $(FLOW_DIR)/detail_place.log
 
 # CHECKS
-vt-share: $(FLOW_DIR)/final.odb
+# CI measures the share through detail placement; make signoff through the final stage.
+VT_STAGES ?= $(STAGES)
+
+vt-share: $(FLOW_DIR)/$(lastword $(VT_STAGES)).odb
 	rm -f $(BUILD)/vt_share.txt
 	VT_STAGE=synth VT_FILE=$(SYNTH_DIR)/ftm.v VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
 	  RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl
-	for stage in $(STAGES) $(BACKEND_STAGES); do \
+	for stage in $(VT_STAGES); do \
 	  VT_STAGE=$$stage VT_FILE=$(FLOW_DIR)/$$stage.odb VT_TABLE=$(BUILD)/vt_share.txt THREADS=$(THREADS) \
 	    RESULTS=$(FLOW_DIR) $(RUN_SCRIPT) scripts/vt_share.tcl || exit 1; \
 	done
@@ -129,7 +132,9 @@ OWN_CHECKS = xcheck vt-share vt-share-bad check-floorplan check-floorplan-bad cl
 signoff: backend
 	failed=""; \
 	signoff run signoff/ftm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-full || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check VT_STAGES="$(STAGES) $(BACKEND_STAGES)" || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CI
