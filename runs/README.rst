@@ -71,7 +71,16 @@ clock tree. Area is the cell area placed in the core, without macros.
      - +4.4 (FF)
      - 1 track
      - 0
-     - see route-second
+     - 33,366 with macros (59%)
+   * - route-second: whole sign-off
+     - b235679
+     - sign-off
+     - +22.3 (SS, sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 1 track
+     - 0 router; deck 27,426 in 3 classes
+     - 33,366 with macros (59%)
 
 Records
 -------
@@ -80,3 +89,4 @@ Records
 - place-first.rst: the first placement on the designed floorplan.
 - route-first.rst: the first routed block, the two faults of the first
   back-end pass, and the overflow that the slice columns left.
+- route-second.rst: the whole sign-off run of the routed block.

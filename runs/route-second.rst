@@ -55,6 +55,17 @@ Sign-off excerpts
           fail rule/M6.W.3: 5 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (176.32, 51.34) in ftm, ...; stock blocks have none
           fail rule/V6.S.1-2-3: 27418 of 'Min. spacing between V6 : 45nm' at (153.23, 213.03) in ftm, ... and 27415 more; stock blocks have none
   PASS  mutants      2 of 2 items passed, 6640 s
+  PASS  exceptions   3 of 3 items passed, 7322 s
+  PASS  constrained  19 of 19 items passed, 7324 s
+  PASS  clocks       10 of 10 items passed, 7324 s
+  PASS  sdc          20 of 20 items passed, 7325 s
+  PASS  macros       11 of 11 items passed, 7442 s
+  PASS  ir           2 of 2 items passed, 7707 s
+          note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 10 pin shapes on M9
+
+From the drop analysis: VDD 12.5 mV worst (1.79%), VSS 9.0 mV (1.29%),
+against 2%. Mutants caught: 26 of 30 over all modules and 18 of 20 in
+control logic.
 
 Worst slack by mode and corner, from the run's timing reports (ns):
 
@@ -74,4 +85,6 @@ The worst setup path at SS runs from the peak unit's token FIFO
 multiplier. The worst hold path at FF is a scan hop from the rotation unit
 into a window row register of the correlator.
 
-SIGNOFF_REST
+The routing check (the router's checker afresh, opens, shorts and the
+top layers), the goals and the record had not reported when this record was
+written, so they are neither passed nor failed here.
