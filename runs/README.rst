@@ -90,3 +90,5 @@ Records
 - route-first.rst: the first routed block, the two faults of the first
   back-end pass, and the overflow that the slice columns left.
 - route-second.rst: the whole sign-off run of the routed block.
+- signoff.csv: the main figures of that run, written by the sign-off
+  command's ``--record`` option; later runs are compared with it.

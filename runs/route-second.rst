@@ -85,6 +85,28 @@ The worst setup path at SS runs from the peak unit's token FIFO
 multiplier. The worst hold path at FF is a scan hop from the rotation unit
 into a window row register of the correlator.
 
-The routing check (the router's checker afresh, opens, shorts and the
-top layers), the goals and the record had not reported when this record was
-written, so they are neither passed nor failed here.
+::
+
+  PASS  routing      6 of 6 items passed, 8184 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL ftm (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 2 hours 17 minutes at -j 6, most of it in the gate-level
+simulation of both netlists (72 bench runs) and in the DRC deck's 122
+windows. Power on the workload is 84.6 mW at TT, 41.9 mW of it in the
+macros, and the figures of the run are in runs/signoff.csv, which the
+command wrote (``--record``).
+
+Diagnosis and next step
+-----------------------
+
+All three DRC classes sit in the power grid. pdngen places the via arrays of
+its stacked connections (M2 rails to the M7 stitches, and the M5 macro
+straps to the M8 mesh) with V6 cuts 34 nm apart, where the deck wants 45 nm,
+and its M6 landing pads over the south-east record queue macros break the M6
+width rules. The fix is a wider cut pitch on those connections, with straps
+on the intermediate layers where the stacks need them; it takes one more
+layout run and a sign-off run, which did not fit in this session. The
+pending list was written after the run had started, so the run reports FAIL
+rather than OPEN.

@@ -11,7 +11,7 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off.** The figures come from the routed block of commit b235679 and its whole sign-off run (runs/route-second.rst). Every check of that run passes except DRC, whose three rule classes in the power grid's vias stand in signoff/pending, and the routing check, which had not reported when this README was written.
+**Status: not signed off.** The figures come from the routed block of commit b235679 and its whole sign-off run (runs/route-second.rst), whose verdict was SIGNOFF FAIL: 27 checks passed and only drc failed, on three rule classes in the power grid's vias that now stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,11 +24,12 @@ row units (`ROWS = 4`).
 | outline | rectangle 1.4:1, west and east long | core 201.47 x 282.96 um (1.404), die 205.79 x 287.28 um | runs/place-first.rst |
 | size | about 50,000 cells planned, 150,000 at most | 117,378 synthesized at ROWS = 4 | runs/synth-rows.rst |
 | static IR drop | <= 2% per rail | 1.79% on VDD (12.5 mV), 1.29% on VSS, with the macros' 2.0 and 2.5 mW | runs/route-second.rst |
-| signal layers | M1 to M7, power M8 and M9 | 0 router markers at M1 to M7; sign-off routing check not reported yet | runs/route-second.rst |
+| signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers, no signal above M7 | runs/route-second.rst |
 | DRC | kit deck | 3 rule classes beyond a stock block's, 27,426 markers, all in the power grid's vias (open) | runs/route-second.rst |
 | line and branch coverage | >= 90% | 99.3% and 96.5% | runs/route-second.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 | runs/route-second.rst |
-| clock skew at port registers | within 30 ps or 5% of the mean | 14.7 ps worst (SS) | runs/route-first.rst |
+| clock skew at port registers | within 30 ps or 5% of the mean | 14.7 ps worst (SS), sign-off clocks check passes | runs/route-first.rst |
+| power on the workload | | 84.6 mW at TT, macros included | runs/route-second.rst |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
