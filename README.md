@@ -98,9 +98,12 @@ The project needs the installed tools named in tools/README.rst, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator, OpenROAD,
 KLayout and the `signoff` command, which is the project's sign-off.
 
-The test command, which CI runs through `.ci/run`, is
+The test command is
 
     make ci
+
+CI runs it through `.ci/run`, one check at a time (`make ci-list` names
+them), so that one failure does not hide the others.
 
 It runs `signoff run signoff/ftm.toml --only lock,design,bench` and then
 coverage and mutants, the four-state check, the flow through detail
