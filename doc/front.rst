@@ -81,8 +81,8 @@ Frame mark
 
 A frame mark with bank b forms the rotation matrix once, then for each camera
 c from 0 to 5 its rotation, roll and homography, and writes them into bank b.
-It then copies the three settings shadows (g^2, process noise, minimum score)
-into bank b and returns q to identity.
+It then copies the four settings shadows (g^2, process noise, minimum score,
+image size) into bank b and returns q to identity.
 
 ::
 
@@ -187,6 +187,12 @@ camera's H from the bank of the record's parity (cameras 6 and 7 read camera
 
 The floor of 2^24 on w (2^-12) keeps the divisor positive for points that map
 behind the camera. Such points then clamp to the edge of the position range.
+The record is lost outside the image (status 8) when the divisor before the
+floor is under 2^24, or a rounded quotient before the clamp is negative or
+reaches 16 times the image width or height of the record's bank. The divider
+flags a negative quotient of at least one unit, and the comparison with the
+size runs on the clamped value, which is exact because 16 times the largest
+size is 65,536.
 
 Row r of the Jacobian at (x, y) is (H_r - p H_2) / w over the first two
 columns, with p = x' for row 0 and p = y' for row 1. It uses the clamped x'
@@ -213,8 +219,9 @@ bank.
   yy' = clamp(rnd(A10 J10 + A11 J11 + q 2^28, 28), 0, 2^24 - 1)
 
 The level and the window origin follow the plan (Level, Window origin), with
-g^2 of the record's bank. A record that no level covers is written back with
-lost = 1, level 0, slot 0 and its origin at level 0. It takes no slot and
+g^2 of the record's bank. A record outside the image, or one that no level
+covers, is written back with lost = 1, level 0, slot 0 and its origin at
+level 0, and with outside = 1 in the first case. It takes no slot and
 sends no request. Any other record waits for a free slot, pulses
 ``slot_alloc`` with ``slot_free_id`` and loads ``win_req`` from its own
 registers. The request carries the camera as taken, so 6 and 7 go out as 5.
@@ -265,8 +272,8 @@ the square of the sum are registered. In the next cycle every stored sample
 becomes t = sample - mean in place, and A and the status are set.
 
 The template is ready 39 cycles after the entry is read, within the budget of
-40. A record with lost = 1 passes in the cycle after it is read, with status 1,
-e = 0 and A = 0 and no template. A = 0 gives status 2. The warp holds
+40. A record with lost = 1 passes in the cycle after it is read, with status 8
+if outside = 1 and 1 otherwise, e = 0 and A = 0 and no template. A = 0 gives status 2. The warp holds
 ``tmpl_valid`` and all template outputs until ``tmpl_ready``, and reads the
 next entry only after that.
 
@@ -293,6 +300,8 @@ Port                     Dir Width Use
 ``hom_g2``               out 16    g^2 of ``hom_bank``, Q8.8
 ``hom_noise``            out 24    process noise of ``hom_bank``, Q16.8
 ``hom_min_score``        out 16    minimum score of ``hom_bank``, Q1.15
+``hom_width``            out 13    image width of ``hom_bank``, level-0 pixels
+``hom_height``           out 13    image height of ``hom_bank``
 ``roll_bank``            in  1     bank of the warp's record
 ``roll_camera``          in  3     6 and 7 read camera 5
 ``roll_cos``             out 16    Q2.14
@@ -317,6 +326,8 @@ Port                     Dir Width Use
 ``hom_g2``               in  16
 ``hom_noise``            in  24
 ``hom_min_score``        in  16
+``hom_width``            in  13
+``hom_height``           in  13
 ======================== === ===== ===============================================
 
 ``ftm_warp``

@@ -40,28 +40,31 @@ Port                Dir Width Edge  Use
 Number formats
 --------------
 
-============ =========.. list-table::
-   :header-rows: 1
-   :widths: 35 65
+============ ===================================================== ==========================
+Quantity     Format                                                Range
+============ ===================================================== ==========================
+pixel        unsigned 8 bits                                       0 to 255
+position     unsigned Q12.4, level-0 pixels                        0 to 4095.9375
+covariance   xx and yy unsigned, xy signed, 24 bits, Q16.8         level-0 pixels squared
+score        signed Q1.15, signed squared NCC                      -32768 to 32767
+gate         unsigned Q8.8, the squared gate g^2 in sigma^2
+noise        unsigned Q16.8, px^2 added to xx and yy
+image size   unsigned 13 bits, level-0 pixels                      0 to 4096
+rate         signed 16 bits, units of 2^-12 rad/s                  +/-8 rad/s
+interval     unsigned 16 bits, units of 2^-20 s                    up to 62.5 ms
+============ ===================================================== ==========================
 
-   * - Meeting
-     - Outcome
-   * - pixel        unsigned 8 bits
-     - 0 to 255
-   * - position     unsigned Q12.4 at level 0
-     - 0 to 4095.9375 pixels
-   * - covariance   xx and yy unsigned, xy signed, 2
-     - 4 bits, Q16.8, px^2 at level 0
-   * - score        signed Q1.15, signed squared NCC
-     - -32768 to 32767
-   * - gate         unsigned Q8.8, the squared gate
-     - g^2 in sigma^2
-   * - noise        unsigned Q16.8, px^2 added to xx
-     - and yy
-   * - rate         signed 16 bits, units of 2^-12 r
-     - ad/s +/-8 rad/s
-   * - interval     unsigned 16 bits, units of 2^-20
-     - s up to 62.5 ms
+Coordinates
+-----------
+
+A coordinate names a pixel centre: pixel i of a row lies at x = i. The
+pyramid halves the resolution from each level to the next, and pixel
+(i, j) of level L is centred on pixel (2^L i, 2^L j) of level 0, as in a
+pyramid that filters about the even pixels and keeps every other one. A
+level-L coordinate u is therefore the level-0 coordinate 2^L u. Every
+position in records and results, the covariances and the gate's
+displacement are in level-0 pixels. Window origins are in pixels of the
+search level.
 
 Packets on rec_in
 -----------------
@@ -104,6 +107,18 @@ patch           [1023:224]   10x10 pixels, pixel (row i, column j) in
                              bits [224+8(10i+j)+7 : 224+8(10i+j)]
 =============== ============ ========================================
 
+The patch is taken at the patch level Lp and centred on the position, so
+patch pixel (i, j) lies at the level-Lp coordinates (x / 2^Lp - 4.5 + j,
+y / 2^Lp - 4.5 + i). The warp samples the patch at a pitch of 2^k patch
+pixels, with k the search level less the patch level. For k of 0 or less
+every sample falls inside the patch. For k = 1 only the central 4 x 4
+samples do, and the others take clamped edge pixels, which weakens the
+match. The sender must therefore take each patch at the level that the
+record's covariance will select, or a coarser one. The predictor picks the
+smallest level L with g^2 max(xx', yy') <= (12 * 2^L)^2 on the propagated
+covariance, which the sender can bound from the record's covariance and the
+process noise.
+
 A camera number of 6 or 7 is taken as camera 5 for the prediction and the
 request. The result echoes the record's own camera field.
 
@@ -122,12 +137,13 @@ Address         Register                     Value bits
 0x80            gate threshold               [15:0] g^2, Q8.8
 0x81            process noise                [23:0] q, Q16.8 px^2
 0x82            minimum score                [15:0] signed Q1.15
+0x83            image size                   [12:0] width, [28:16] height, level-0 pixels
 =============== ============================ ==============================================
 
 Camera c runs from 0 to 5. The host writes 1/fx and 1/fy with fx and fy.
 Focal lengths must lie between 128 and 4096 pixels. Camera registers are read
-only while a frame mark forms the homographies. The three settings at 0x80 to
-0x82 are written to shadow registers and copied into the new frame's bank at
+only while a frame mark forms the homographies. The four settings at 0x80 to
+0x83 are written to shadow registers and copied into the new frame's bank at
 the next frame mark.
 
 Gyro sample. Bits [31:16] rate x, [47:32] rate y, [63:48] rate z, [79:64]
@@ -137,7 +153,8 @@ Frame mark. No fields. It ends the integration of the current frame.
 
 Reset values: every camera has fx = fy = 256, cx = cy = 0, 1/fx = 1/fy =
 2^24 and the identity extrinsic rotation. Both banks hold the identity
-homography and the roll (1, 0). g^2 = 9.0, q = 0 and the minimum score is 0.
+homography and the roll (1, 0). g^2 = 9.0, q = 0, the minimum score is 0 and the image is 4096 x 4096
+pixels, which takes in the whole position range.
 
 Window requests
 ---------------
@@ -150,7 +167,8 @@ Field      Bits     Format
 slot tag   [3:0]    0 to 15, echoed on ``win_in_tuser``
 camera     [6:4]
 level      [8:7]    pyramid level L of the search
-reserved   [15:9]   0
+parity     [9]      frame parity of the record
+reserved   [15:10]  0
 origin x   [31:16]  signed 16, column of window pixel 0 at level L
 origin y   [47:32]  signed 16, row of window row 0 at level L
 reserved   [63:48]  0
@@ -158,8 +176,19 @@ reserved   [63:48]  0
 
 The window is 32 rows of 32 pixels at level L, starting at the origin. It
 arrives as 32 contiguous beats (``tvalid`` may drop between them) with the
-request's tag on ``tuser`` on every beat and ``tlast`` on beat 31. The fetch
-unit supplies pixels outside the image itself.
+request's tag on ``tuser`` on every beat and ``tlast`` on beat 31.
+
+A window may start or reach outside the image. The fetch unit must then
+repeat the image's edge pixels, clamping each coordinate to the image at
+level L, and must never move the window, since the block places the result
+from the origin that it requested.
+
+The fetch unit must serve each request from the pyramid of the frame that
+its parity names. The block takes the frame mark of frame n+1 as soon as
+every record of frame n-1 has retired, so requests of frames n and n+1 can
+alternate, and a record lost at prediction sends no request, so the frame
+boundary can't be found by counting requests. The fetch unit must keep the
+pyramid of frame n until the last result of frame n has left ``res_out``.
 
 Results on res_out
 ------------------
@@ -171,12 +200,12 @@ Reserved bits are 0.
 Beat 0     Bits      Content
 ========== ========= ======================================================
 track id   [15:0]
-status     [19:16]   0 tracked, 1 to 7 lost (below)
+status     [19:16]   0 tracked, 1 to 8 lost (below)
 level      [21:20]   search level, 0 for a record lost at prediction
 camera     [24:22]
 flags      [27:25]   from the record
-position x [43:28]   Q12.4, measured if tracked, else predicted
-position y [59:44]   Q12.4
+position x [43:28]   Q12.4 level-0 pixels, measured if tracked, else predicted
+position y [59:44]   Q12.4 level-0 pixels
 score      [75:60]   Q1.15, the peak score, 0 where no sweep ran
 peak dx    [80:76]   0 to 24, 0 where no sweep ran
 peak dy    [85:81]   0 to 24
@@ -203,10 +232,18 @@ Status Meaning                      Decided by
 5      score under the minimum      peak
 6      failed gate                  gate
 7      window error                 window buffer
+8      prediction outside the image predictor, no window requested
 ====== ============================ =========================================
 
-Where several apply, the first of this list wins: window error, flat
-template, flat window, border, low score, failed gate. A record with a window
+A prediction is outside the image when the divisor w of the homography is
+under 2^-12 before its floor (the point maps behind the camera or too far
+out), or when the predicted x' or y', rounded to Q12.4 and not yet clamped,
+is negative or reaches 16 times the image width or height. Status 8 then
+wins over status 1. Records lost at prediction report the clamped
+prediction.
+
+Where several apply to a record with a window, the first of this list wins:
+window error, flat template, flat window, border, low score, failed gate. A record with a window
 error or a flat template has no sweep, so its score, dx and dy are 0. A record
 with a flat template still owns its window slot, so it waits for its window
 and leaves with a window error if the window is faulty.
@@ -234,11 +271,20 @@ after E at which it is sampled high.
 - The block has one clock domain, so a reset of the domain is a reset of the
   whole block.
 
-After reset the parser expects the first beat of a packet, so the source
-must restart at a packet boundary. A window that is partly delivered when
-reset ends is not awaited, so its
-remaining beats are dropped up to its ``tlast``. The fetch unit should not
-answer requests sent before the reset.
+The block can't tell a window or a beat sent before the reset from one sent
+after it, because slot tags are given out again from slot 0. Its neighbours
+must therefore clear their side by edge F+3, when the block leaves reset:
+
+- The fetch unit drops every request that it took before edge F+3 and sends
+  no window for one. A window for an old request that arrives after the
+  block has given its tag to a new record is taken as that record's window.
+- The source of ``rec_in`` starts again at the first beat of a packet. The
+  rest of a packet cut by the reset would be parsed as a new packet.
+
+The block itself drops rows whose tag is not awaited, so the rest of a
+window cut by the reset is harmless while it arrives before the block's
+first request after reset, which comes only once a whole record has been
+taken and predicted.
 
 Shared resources
 ----------------

@@ -72,6 +72,14 @@ zero, clamped to 0 to 65535) and the propagated covariance
 S' = J S J^T + q I in Q16.8 (xx and yy clamped to 0 to 2^24-1, xy to the
 signed 24-bit range).
 
+Outside the image. With w_raw the divisor before its floor of 2^24 and
+qx, qy the rounded quotients before clamping, the record leaves lost with
+status 8 and takes no window slot when ``w_raw < 2^24``, ``qx < 0``,
+``qy < 0``, ``qx >= 16 * width`` or ``qy >= 16 * height``, with the image
+size of the record's bank. A point behind the camera has w_raw of 0 or less,
+and one far off the image a tiny w_raw and a huge quotient, so both are
+caught here. The predicted position is still reported, clamped to 0 to 65535.
+
 Level. L is the smallest of 0 to 3 for which
 ``g2 * max(xx', yy') <= (144 * 4^L) << 16``. If none, the record leaves lost
 with status 1 and takes no window slot.
@@ -81,8 +89,10 @@ Window origin. With the predicted position x' in Q12.4,
 template centre at offset dx then lies at ``origin_x + dx + 3.5``, so offset
 12 is within half a pixel of the prediction.
 
-Template. Template pixel (r, c), with r the row and c the column from 0 to
-7, samples the patch at
+Template. The template samples the patch at a pitch of 2^k patch pixels,
+so that it shows the feature at the scale of the search level. Template
+pixel (r, c), with r the row and c the column from 0 to 7, samples the
+patch at
 
 ::
 
@@ -160,7 +170,11 @@ within -8 to 8 (half a pixel in Q.4). The measured position at level 0 is
 
   mx = (((origin_x + dx) << 4) + 56 + fx4) << L      clamped to 0 to 65535
 
-and likewise my.
+and likewise my. Within the window, pixel (i, j) lies at level-L coordinate
+(origin_x + j, origin_y + i), and the template centre at offset dx at
+origin_x + dx + 3.5. Shifting by L converts a level-L coordinate into a
+level-0 one (the interface specification, Coordinates), so mx, x' and the
+gate's displacement are all in level-0 pixels.
 
 Gate. With d = (mx - x', my - y') in Q.4 at level 0 and the propagated
 covariance (xx, xy, yy):

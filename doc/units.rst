@@ -26,10 +26,11 @@ position x     [43:28]      predicted x' in Q12.4
 position y     [59:44]      predicted y'
 xx             [83:60]      propagated covariance, Q16.8
 xy             [107:84]
-lost           [108]        1: no level covers the search (status 1)
+lost           [108]        1: lost at prediction, no window (status 1 or 8)
 level          [110:109]    search level
 slot           [114:111]    window slot
-reserved       [126:115]    0
+outside        [115]        1: prediction outside the image (status 8)
+reserved       [126:116]    0
 parity         [127]        frame parity, set by the parser
 yy             [151:128]
 g2             [167:152]    gate threshold of the record's bank, Q8.8
@@ -119,7 +120,7 @@ reads the roll from the rotation unit, and gives the correlator:
 ``tmpl_e``               out 6     signed
 ``tmpl_a``               out 28    A = 64 T2 - e^2
 ``tmpl_token``           out 256   the queue word after prediction
-``tmpl_status``          out 4     0, 1 (no level) or 2 (flat template)
+``tmpl_status``          out 4     0, 1 (no level), 2 (flat template) or 8 (outside)
 ======================== === ===== ===============================================
 
 The ports between the rotation unit, the predictor and the warp are given
@@ -132,7 +133,7 @@ in doc/front.rst.
 ``res_reserve``          out 1     pulse: one result's room is taken
 ``tok_valid``            out 1     pulse: a record enters the peak unit's token FIFO
 ``tok_word``             out 256
-``tok_status``           out 4     0 swept, else 1, 2 or 7 with no sweep
+``tok_status``           out 4     0 swept, else 1, 2, 7 or 8 with no sweep
 ``off_valid``            out 1     to the normalizer, one offset
 ``off_c``                out 23    signed
 ``off_s1``               out 14

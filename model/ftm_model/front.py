@@ -12,6 +12,11 @@ RESET_G2 = 9 << 8
 RESET_NOISE = 0
 RESET_MIN_SCORE = 0
 
+# Reset image size, level-0 pixels: the whole position range
+RESET_WIDTH = 4096
+RESET_HEIGHT = 4096
+SIZE_MASK = (1 << 13) - 1
+
 # Smallest w the predictor divides by, in units of 2^-36
 W_FLOOR = 1 << 24
 
@@ -71,6 +76,8 @@ class Bank:
         self.g2 = RESET_G2
         self.noise = RESET_NOISE
         self.min_score = RESET_MIN_SCORE
+        self.width = RESET_WIDTH
+        self.height = RESET_HEIGHT
 
 
 class Rotation:
@@ -80,6 +87,8 @@ class Rotation:
         self.g2 = RESET_G2
         self.noise = RESET_NOISE
         self.min_score = RESET_MIN_SCORE
+        self.width = RESET_WIDTH
+        self.height = RESET_HEIGHT
         self.banks = [Bank(), Bank()]
 
     def config(self, addr, value):
@@ -91,6 +100,9 @@ class Rotation:
             self.noise = value & 0xFFFFFF
         elif addr == 0x82:
             self.min_score = signed(value, 16)
+        elif addr == 0x83:
+            self.width = value & SIZE_MASK
+            self.height = (value >> 16) & SIZE_MASK
         elif addr < 16 * CAMERAS and addr % 16 < 6:
             camera = self.cameras[addr // 16]
             register = addr % 16
@@ -132,6 +144,8 @@ class Rotation:
         target.g2 = self.g2
         target.noise = self.noise
         target.min_score = self.min_score
+        target.width = self.width
+        target.height = self.height
         self.q = [ONE30, 0, 0, 0]
 
 
@@ -205,9 +219,16 @@ def predict(rot, bank, record):
     # Position through H, all in units of 2^-36
     u = h[0] * x + h[1] * y + h[2] * 16
     v = h[3] * x + h[4] * y + h[5] * 16
-    w = max(h[6] * x + h[7] * y + h[8] * 16, W_FLOOR)
-    px = clamp(rha(16 * u, w), 0, 65535)
-    py = clamp(rha(16 * v, w), 0, 65535)
+    w_raw = h[6] * x + h[7] * y + h[8] * 16
+    w = max(w_raw, W_FLOOR)
+    qx = rha(16 * u, w)
+    qy = rha(16 * v, w)
+    px = clamp(qx, 0, 65535)
+    py = clamp(qy, 0, 65535)
+
+    # Behind the camera, at infinity, or off the image: no window is requested
+    outside = (w_raw < W_FLOOR or qx < 0 or qy < 0
+               or qx >= 16 * b.width or qy >= 16 * b.height)
 
     # Jacobian in Q3.14 at the clamped prediction
     numerators = (
@@ -233,12 +254,13 @@ def predict(rot, bank, record):
     level = 0
     while level < 4 and spread > (144 << (2 * level)) << 16:
         level += 1
-    lost = level == 4
+    lost = level == 4 or outside
     if lost:
         level = 0
 
     return {
         "lost": lost,
+        "outside": outside,
         "x": px,
         "y": py,
         "xx": sxx,

@@ -131,10 +131,11 @@ def decode_gyro(beat):
 
 # WINDOW REQUESTS
 
-def encode_request(slot, camera, level, origin_x, origin_y):
+def encode_request(slot, camera, level, origin_x, origin_y, parity):
     word = place(slot, 0, 4)
     word |= place(camera, 4, 3)
     word |= place(level, 7, 2)
+    word |= place(parity, 9, 1)
     word |= place(origin_x, 16, 16)
     word |= place(origin_y, 32, 16)
     return word
@@ -145,6 +146,7 @@ def decode_request(word):
         "slot": field(word, 0, 4),
         "camera": field(word, 4, 3),
         "level": field(word, 7, 2),
+        "parity": field(word, 9, 1),
         "origin_x": signed(field(word, 16, 16), 16),
         "origin_y": signed(field(word, 32, 16), 16),
     }

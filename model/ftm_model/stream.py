@@ -14,6 +14,7 @@ TRACKED = 0
 NO_LEVEL = 1
 FLAT_TEMPLATE = 2
 WINDOW_ERROR = 7
+OUTSIDE = 8
 
 
 def delivery(mode):
@@ -82,12 +83,12 @@ class Stream:
 
         if token["lost"]:
             level = 0
-            outcome = unswept(token, NO_LEVEL)
+            outcome = unswept(token, OUTSIDE if token["outside"] else NO_LEVEL)
         else:
             level = token["level"]
             entry["request"] = len(self.requests)
             self.requests.append(packets.encode_request(
-                0, camera, level, token["origin_x"], token["origin_y"]))
+                0, camera, level, token["origin_x"], token["origin_y"], bank))
             window, mode = self.fetch(record, token, self.frames)
             self.windows.append(window)
             self.modes.append(mode)
