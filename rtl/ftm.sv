@@ -132,6 +132,8 @@ module ftm (
   logic [15:0]   hom_g2;
   logic [23:0]   hom_noise;
   logic [15:0]   hom_min_score;
+  logic [12:0]   hom_width;
+  logic [12:0]   hom_height;
   logic          roll_bank;
   logic [2:0]    roll_camera;
   logic [15:0]   roll_cos;
@@ -176,6 +178,8 @@ module ftm (
     .hom_g2        (hom_g2),
     .hom_noise     (hom_noise),
     .hom_min_score (hom_min_score),
+    .hom_width     (hom_width),
+    .hom_height    (hom_height),
     .roll_bank     (roll_bank),
     .roll_camera   (roll_camera),
     .roll_cos      (roll_cos),
@@ -249,7 +253,9 @@ module ftm (
     .hom_entry       (hom_entry),
     .hom_g2          (hom_g2),
     .hom_noise       (hom_noise),
-    .hom_min_score   (hom_min_score)
+    .hom_min_score   (hom_min_score),
+    .hom_width       (hom_width),
+    .hom_height      (hom_height)
   );
 
   // WINDOW BUFFER

@@ -77,12 +77,14 @@ module ftm_corr
   logic       start;
   logic       start_sweep;
   logic       start_bypass;
+  logic       no_slot;                     // lost at prediction
 
   assign shadow_slot = shadow_token_q[SLOT_LSB +: 4];
   assign slot_ready = slot_complete[shadow_slot];
   assign slot_bad = slot_error[shadow_slot];
+  assign no_slot = (shadow_status_q == ST_NO_LEVEL) | (shadow_status_q == ST_OUTSIDE);
   // A flat template still owns a slot, so it waits for its window and can leave with a window error
-  assign start = (state_q == IDLE) & shadow_full_q & res_room & ((shadow_status_q == ST_NO_LEVEL) | slot_ready | slot_bad);
+  assign start = (state_q == IDLE) & shadow_full_q & res_room & (no_slot | slot_ready | slot_bad);
   assign start_sweep = start & (shadow_status_q == ST_TRACKED) & ~slot_bad;
   assign start_bypass = start & ~start_sweep;
 
@@ -120,7 +122,7 @@ module ftm_corr
       tok_valid <= start;
       res_reserve <= start;
       sweep_start <= start_sweep;
-      slot_release <= (start_bypass & (shadow_status_q != ST_NO_LEVEL)) | release_last;
+      slot_release <= (start_bypass & ~no_slot) | release_last;
     end
   end
 
@@ -130,7 +132,7 @@ module ftm_corr
 
   always_ff @(posedge clk) begin
     if (start) begin
-      tok_status <= (shadow_status_q == ST_NO_LEVEL) ? ST_NO_LEVEL : (slot_bad ? ST_WINDOW_ERROR : shadow_status_q);
+      tok_status <= (~no_slot & slot_bad) ? ST_WINDOW_ERROR : shadow_status_q;
       sweep_slot <= shadow_slot;
     end
     if (start) begin

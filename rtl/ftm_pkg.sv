@@ -20,6 +20,7 @@ package ftm_pkg;
   parameter logic [3:0] ST_LOW_SCORE    = 4'd5;
   parameter logic [3:0] ST_GATE         = 4'd6;
   parameter logic [3:0] ST_WINDOW_ERROR = 4'd7;
+  parameter logic [3:0] ST_OUTSIDE      = 4'd8;
 
   // QUEUE AND WINDOW BUFFER
   parameter int QUEUE_DEPTH = 64;

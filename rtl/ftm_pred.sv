@@ -30,7 +30,9 @@ module ftm_pred (
   input  logic [47:0]  hom_entry,
   input  logic [15:0]  hom_g2,
   input  logic [23:0]  hom_noise,
-  input  logic [15:0]  hom_min_score
+  input  logic [15:0]  hom_min_score,
+  input  logic [12:0]  hom_width,
+  input  logic [12:0]  hom_height
 );
 
   // CONSTANTS
@@ -122,6 +124,7 @@ module ftm_pred (
   logic [5:0] pc;
   step_t      step;
   logic       lost;
+  logic       outside;
 
   // PROGRAM
   always_comb begin
@@ -226,6 +229,7 @@ module ftm_pred (
   logic               divide_busy;
   logic               divide_done;
   logic signed [17:0] quotient;
+  logic               quotient_below;
   logic               advance;
 
   assign issue        = (state == RUN) & (step.kind == MUL) & (~step.hold | mac_idle)
@@ -365,6 +369,9 @@ module ftm_pred (
 
   // DIVIDER
   logic [67:0] w;
+  logic        w_small;                    // divisor under its floor
+  logic        xp_below;
+  logic        yp_below;
 
   ftm_pred_divider u_divider (
     .clk       (clk),
@@ -375,7 +382,8 @@ module ftm_pred (
     .divisor   (w),
     .busy      (divide_busy),
     .done      (divide_done),
-    .quotient  (quotient)
+    .quotient  (quotient),
+    .below     (quotient_below)
   );
 
   // RESULTS
@@ -388,7 +396,8 @@ module ftm_pred (
     if (mac_done) begin
       case (mac_dest)
         D_W: begin
-          w <= (acc < W_FLOOR) ? 68'(W_FLOOR) : acc[67:0];
+          w       <= (acc < W_FLOOR) ? 68'(W_FLOOR) : acc[67:0];
+          w_small <= (acc < W_FLOOR);
         end
         D_A00: begin
           product_js[0] <= acc[42:0];
@@ -428,10 +437,12 @@ module ftm_pred (
     if (divide_done) begin
       case (step.dest)
         D_XP: begin
-          xp <= quotient[15:0];
+          xp       <= quotient[15:0];
+          xp_below <= quotient_below;
         end
         D_YP: begin
-          yp <= quotient[15:0];
+          yp       <= quotient[15:0];
+          yp_below <= quotient_below;
         end
         D_J00: begin
           jacobian[0] <= quotient;
@@ -450,6 +461,13 @@ module ftm_pred (
   end
 
   // LEVEL AND ORIGIN
+  // The clamped xp is exact for the size test, since 16 times the largest
+  // size is 65,536.
+  logic off_image;
+
+  assign off_image = w_small | xp_below | yp_below
+                     | ({1'b0, xp} >= {hom_width, 4'd0}) | ({1'b0, yp} >= {hom_height, 4'd0});
+
   logic [1:0]         level;
   logic [15:0]        g2;
   logic [15:0]        min_score;
@@ -460,7 +478,13 @@ module ftm_pred (
     if (rst) begin
       lost <= 1'b0;
     end else if (state == LEVEL) begin
-      lost <= (spread > LEVEL3_LIMIT);
+      lost <= (spread > LEVEL3_LIMIT) | off_image;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LEVEL) begin
+      outside <= off_image;
     end
   end
 
@@ -468,7 +492,9 @@ module ftm_pred (
     if (state == LEVEL) begin
       g2        <= hom_g2;
       min_score <= hom_min_score;
-      if (spread <= LEVEL0_LIMIT) begin
+      if (off_image) begin
+        level <= 2'd0;
+      end else if (spread <= LEVEL0_LIMIT) begin
         level <= 2'd0;
       end else if (spread <= LEVEL1_LIMIT) begin
         level <= 2'd1;
@@ -514,15 +540,15 @@ module ftm_pred (
 
   always_ff @(posedge clk) begin
     if (slot_alloc) begin
-      win_req_data <= {16'd0, origin_y, origin_x, 7'd0, level, camera, slot_free_id};
+      win_req_data <= {16'd0, origin_y, origin_x, 6'd0, parity, level, camera, slot_free_id};
     end
   end
 
   // QUEUE
   assign pred_rd_req  = (state == READ);
   assign pred_wb_req  = (state == WRITE);
-  assign pred_wb_data = {record_tail, 8'd0, origin_y, origin_x, min_score, g2, new_yy, parity, 12'd0,
-                         slot, level, lost, new_xy, new_xx, yp, xp, record_head};
+  assign pred_wb_data = {record_tail, 8'd0, origin_y, origin_x, min_score, g2, new_yy, parity, 11'd0,
+                         outside, slot, level, lost, new_xy, new_xx, yp, xp, record_head};
 
   assign wake = (state != IDLE) | pred_avail | (win_req_valid & win_req_ready);
 

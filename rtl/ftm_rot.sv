@@ -21,6 +21,8 @@ module ftm_rot (
   output logic [15:0] hom_g2,
   output logic [23:0] hom_noise,
   output logic [15:0] hom_min_score,
+  output logic [12:0] hom_width,
+  output logic [12:0] hom_height,
 
   // ROLL READ
   input  logic        roll_bank,
@@ -38,6 +40,7 @@ module ftm_rot (
   localparam logic [31:0] RESET_FOCAL     = 32'h0100_0000;   // 256.0 in Q16.16
   localparam logic [31:0] RESET_INVERSE   = 32'h0100_0000;   // 1/256 in Q0.32
   localparam logic [15:0] RESET_G2        = 16'h0900;        // 9.0 in Q8.8
+  localparam logic [12:0] RESET_SIZE      = 13'd4096;        // image width and height, level-0 pixels
   localparam logic [15:0] ONE14           = 16'h4000;
   localparam logic [47:0] ONE32           = 48'h0001_0000_0000;
   localparam logic [31:0] ONE30           = 32'h4000_0000;
@@ -208,6 +211,8 @@ module ftm_rot (
   logic [15:0]        g2_shadow;
   logic [23:0]        noise_shadow;
   logic [15:0]        min_score_shadow;
+  logic [12:0]        width_shadow;
+  logic [12:0]        height_shadow;
 
   logic accept;
   logic config_write;
@@ -258,11 +263,17 @@ module ftm_rot (
       g2_shadow        <= RESET_G2;
       noise_shadow     <= 24'd0;
       min_score_shadow <= 16'd0;
+      width_shadow     <= RESET_SIZE;
+      height_shadow    <= RESET_SIZE;
     end else if (config_write) begin
       case (rot_cmd_addr)
         8'h80: g2_shadow <= rot_cmd_data[15:0];
         8'h81: noise_shadow <= rot_cmd_data[23:0];
         8'h82: min_score_shadow <= rot_cmd_data[15:0];
+        8'h83: begin
+          width_shadow  <= rot_cmd_data[12:0];
+          height_shadow <= rot_cmd_data[28:16];
+        end
         default: begin
         end
       endcase
@@ -646,6 +657,8 @@ module ftm_rot (
   logic [15:0] bank_g2 [2];
   logic [23:0] bank_noise [2];
   logic [15:0] bank_min_score [2];
+  logic [12:0] bank_width [2];
+  logic [12:0] bank_height [2];
   logic        bank_write [2][6];
 
   always_comb begin
@@ -692,6 +705,8 @@ module ftm_rot (
         bank_g2[b]        <= RESET_G2;
         bank_noise[b]     <= 24'd0;
         bank_min_score[b] <= 16'd0;
+        bank_width[b]     <= RESET_SIZE;
+        bank_height[b]    <= RESET_SIZE;
       end
     end else if (finish & forming) begin
       for (int b = 0; b < 2; b++) begin
@@ -699,6 +714,8 @@ module ftm_rot (
           bank_g2[b]        <= g2_shadow;
           bank_noise[b]     <= noise_shadow;
           bank_min_score[b] <= min_score_shadow;
+          bank_width[b]     <= width_shadow;
+          bank_height[b]    <= height_shadow;
         end
       end
     end
@@ -734,5 +751,7 @@ module ftm_rot (
   assign hom_g2        = hom_bank ? bank_g2[1] : bank_g2[0];
   assign hom_noise     = hom_bank ? bank_noise[1] : bank_noise[0];
   assign hom_min_score = hom_bank ? bank_min_score[1] : bank_min_score[0];
+  assign hom_width     = hom_bank ? bank_width[1] : bank_width[0];
+  assign hom_height    = hom_bank ? bank_height[1] : bank_height[0];
 
 endmodule

@@ -35,6 +35,7 @@ module ftm_warp (
 
   localparam logic [3:0] STATUS_NO_LEVEL = 4'd1;
   localparam logic [3:0] STATUS_FLAT     = 4'd2;
+  localparam logic [3:0] STATUS_OUTSIDE  = 4'd8;
 
   logic [1:0] state;
   logic [5:0] count;
@@ -394,7 +395,7 @@ module ftm_warp (
     if (capture & lost_entry) begin
       tmpl_e      <= 6'd0;
       tmpl_a      <= 28'd0;
-      tmpl_status <= STATUS_NO_LEVEL;
+      tmpl_status <= warp_rd_data[115] ? STATUS_OUTSIDE : STATUS_NO_LEVEL;
     end else if (finish) begin
       tmpl_e      <= residual;
       tmpl_a      <= energy;
