@@ -18,7 +18,7 @@ all: flow
 include tools/tools.mk
 include backend.mk
 
-.PHONY: all synth flow ci ci-list early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
+.PHONY: all synth flow ci ci-list cases early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -86,6 +86,20 @@ vt-share-bad:
 	  echo "vt_share failed the SLVT-heavy netlist, as it should"; \
 	fi
 
+# The committed cases must be what the generator writes, and the generator's checks against
+# the scene must stop a model whose template scale is inverted.
+CASE_NAMES = directed frame framing workload banks geometry
+
+cases:
+	rm -rf $(BUILD)/cases $(BUILD)/cases-inverted
+	python3 tests/gen_cases.py --out $(BUILD)/cases
+	for name in $(CASE_NAMES); do diff -r -q tests/cases/$$name $(BUILD)/cases/$$name || exit 1; done
+	if python3 tests/gen_cases.py --invert-scale --out $(BUILD)/cases-inverted geometry; then \
+	  echo "the generator passed a model with the template scale inverted"; exit 1; \
+	else \
+	  echo "the generator stopped the inverted template scale, as it should"; \
+	fi
+
 # No control output of the RTL may be unknown after reset; the script also runs a copy with
 # one reset missing, which must fail.
 xcheck:
@@ -138,7 +152,7 @@ signoff: backend
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CI
-CI_CHECKS = signoff-design signoff-function xcheck flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
+CI_CHECKS = signoff-design signoff-function cases xcheck flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
 
 ci: $(CI_CHECKS)
 

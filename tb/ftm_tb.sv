@@ -203,9 +203,9 @@ module ftm_tb;
   endfunction
 
   function automatic string describe_request(logic [63:0] word);
-    return $sformatf("tag %0d camera %0d level %0d origin x %0d y %0d rsv %h %h",
-                     word[3:0], word[6:4], word[8:7], $signed(word[31:16]), $signed(word[47:32]),
-                     word[15:9], word[63:48]);
+    return $sformatf("tag %0d camera %0d level %0d parity %0d origin x %0d y %0d rsv %h %h",
+                     word[3:0], word[6:4], word[8:7], word[9], $signed(word[31:16]), $signed(word[47:32]),
+                     word[15:10], word[63:48]);
   endfunction
 
   function automatic bit in_reset_window();
@@ -665,10 +665,10 @@ module ftm_tb;
       give_up($sformatf("case %s holds %0d records but %0d result beats", name, records_total, res_count));
     end
 
-    // requests, one for each record not lost at prediction
+    // requests, one for each record not lost at prediction (status 1 or 8)
     request = 0;
     for (record = 0; record < records_total; record++) begin
-      if (res_mem[2 * record][19:16] == 4'd1) begin
+      if (res_mem[2 * record][19:16] == 4'd1 || res_mem[2 * record][19:16] == 4'd8) begin
         request_of_record[record] = -1;
       end else begin
         request_of_record[record] = request;
@@ -768,6 +768,7 @@ module ftm_tb;
         add_case("frame");
         add_case("framing");
         add_case("banks");
+        add_case("geometry");
       end
     endcase
   endtask
@@ -840,6 +841,23 @@ module ftm_tb;
     pulse_reset(2);
     while (status_res_seen < res_count / 2) @(posedge clk);
     pulse_reset(40);
+    wait_done();
+    finish_case(started);
+
+    // every slot awaited at the fetch unit, which drops those requests at the reset
+    started = now;
+    set_timing(20, 20, 80, 80, LATENCY_FIXED, 8000, 8000);
+    pulse_reset(2);
+    rounds = 0;
+    while ($countones(tags_awaited) < 16 && rounds < 20000) begin
+      @(posedge clk);
+      rounds = rounds + 1;
+    end
+    if ($countones(tags_awaited) < 16) begin
+      report($sformatf("only %0d requests were outstanding before the reset", $countones(tags_awaited)));
+    end
+    pulse_reset(1);
+    set_timing(20, 20, 80, 80, LATENCY_RANDOM, 0, 200);
     wait_done();
     finish_case(started);
 

@@ -47,11 +47,14 @@ class Scene:
 
     The image at level L keeps octaves L to L + 2 of the noise, so it is
     smooth at its own pixel pitch and shares its coarser octaves with the
-    levels above it.
+    levels above it. A scene with a finest octave keeps the same three
+    octaves at every level, so that its levels show one image at different
+    pitches, as a pyramid of a smooth image does.
     """
 
-    def __init__(self, seed):
+    def __init__(self, seed, finest=None):
         self.seed = seed
+        self.finest = finest
         self.nodes = {}
 
     def node(self, camera, octave, i, j):
@@ -66,7 +69,8 @@ class Scene:
 
     def pixel(self, camera, level, x, y):
         total = 0
-        for octave, weight in ((level, 4), (level + 1, 2), (level + 2, 1)):
+        base = level if self.finest is None else self.finest
+        for octave, weight in ((base, 4), (base + 1, 2), (base + 2, 1)):
             size = 1024 << octave
             i, fx = divmod(x, size)
             j, fy = divmod(y, size)
@@ -78,18 +82,24 @@ class Scene:
         # Contrast 1.5 around mid grey, so about 1% of pixels clip
         return clamp(128 + (total - 896) * 3 // 14, 0, 255)
 
-    def patch(self, camera, level, x, y):
-        # Patch centre (4.5, 4.5) sits on the record position
+    def patch(self, camera, level, x, y, image=None):
+        # Patch centre (4.5, 4.5) sits on the record position, and the sender repeats the
+        # image's edge pixels
+        width, height = image or (1 << 20, 1 << 20)
         return [[self.pixel(camera, level,
-                            16 * x + ((256 * j - 1152) << level),
-                            16 * y + ((256 * i - 1152) << level))
+                            clamp(16 * x + ((256 * j - 1152) << level), 0, (width - 1) * 256),
+                            clamp(16 * y + ((256 * i - 1152) << level), 0, (height - 1) * 256))
                  for j in range(10)] for i in range(10)]
 
-    def window(self, camera, level, origin_x, origin_y, shift_x, shift_y):
-        # The next frame's image is this one moved by (shift_x, shift_y)
+    def window(self, camera, level, origin_x, origin_y, shift_x, shift_y, image=None):
+        # The next frame's image is this one moved by (shift_x, shift_y). Outside the image the
+        # fetch unit repeats the edge pixels of the level, without moving the window.
+        width, height = image or (1 << 20, 1 << 20)
+        last_x = (width - 1) >> level
+        last_y = (height - 1) >> level
         return [[self.pixel(camera, level,
-                            ((origin_x + j) << level) * 256 - shift_x,
-                            ((origin_y + i) << level) * 256 - shift_y)
+                            (clamp(origin_x + j, 0, last_x) << level) * 256 - shift_x,
+                            (clamp(origin_y + i, 0, last_y) << level) * 256 - shift_y)
                  for j in range(32)] for i in range(32)]
 
 
@@ -128,6 +138,9 @@ ROLLED = tuple(compose(rotation, about_z(C20, S20 if k % 2 else -S20))
                for k, rotation in enumerate(ROTATIONS))
 
 FOCALS = (400.0, 380.5, 420.25, 450.0, 360.75, 512.0)
+
+# Image size in level-0 pixels, written to the block from frame 2 of the directed case
+IMAGE = (640, 480)
 CENTRES = ((320.0, 240.0), (318.5, 241.25), (322.0, 238.5),
            (320.25, 240.75), (319.0, 239.0), (321.5, 242.0))
 
@@ -196,6 +209,7 @@ class Case:
         self.flags = flags
         self.random = Random(seed)
         self.scene = Scene(seed)
+        self.smooth = Scene(seed, finest=1)
         self.beats = []
         self.plans = {}
         self.next_id = 0x100 + (seed & 0xFF) * 0x100
@@ -284,7 +298,8 @@ class Case:
         if covariance is None:
             covariance = self.covariance(level)
         if patch is None:
-            patch = self.scene.patch(camera, patch_level, x, y)
+            scene = self.smooth if plan.get("smooth") else self.scene
+            patch = scene.patch(camera, patch_level, x, y, plan.get("image"))
         if reserved is None:
             reserved = self.random.below(3) == 0
 
@@ -332,10 +347,12 @@ class Case:
         else:
             target_x = 16 * token["x"] + plan["error"][0]
             target_y = 16 * token["y"] + plan["error"][1]
-        window = self.scene.window(min(record["camera"], 5), level,
-                                   token["origin_x"], token["origin_y"],
-                                   target_x - 16 * record["x"],
-                                   target_y - 16 * record["y"])
+        plan["target"] = (target_x, target_y)
+        scene = self.smooth if plan.get("smooth") else self.scene
+        window = scene.window(min(record["camera"], 5), level,
+                              token["origin_x"], token["origin_y"],
+                              target_x - 16 * record["x"],
+                              target_y - 16 * record["y"], plan.get("image"))
         if "paint" in plan:
             plan["paint"](window)
         return window, plan.get("mode", stream.NORMAL)
@@ -392,6 +409,16 @@ class Case:
                 if abs(result["dx"] - want_x) > 1 or abs(result["dy"] - want_y) > 1:
                     raise SystemExit(f"{where} peaks at ({result['dx']}, {result['dy']}), "
                                      f"not near ({want_x}, {want_y})")
+            if "near" in plan:
+                # Measured position against the true one, in pixels of the search level
+                reach = plan["near"] * (256 << result["level"])
+                target_x, target_y = plan["target"]
+                if (abs(16 * result["x"] - target_x) > reach
+                        or abs(16 * result["y"] - target_y) > reach):
+                    raise SystemExit(f"{where} is measured at ({result['x'] / 16}, "
+                                     f"{result['y'] / 16}), not within {plan['near']} pixels of "
+                                     f"level {result['level']} of ({target_x / 256}, "
+                                     f"{target_y / 256})")
             if plan.get("distinct") and len(set(map(tuple, model.windows[entry["request"]]))) != 32:
                 raise SystemExit(f"{where} has a window with repeated rows")
 
@@ -489,7 +516,7 @@ def directed():
     case.settings(gate=12.25, noise=0.25, minimum=0.25)
 
     # Unlisted addresses are ignored
-    for address in (0x06, 0x0F, 0x60, 0x83, 0xFF):
+    for address in (0x06, 0x0F, 0x60, 0x84, 0xFF):
         case.config(address, case.random.next())
 
     # Residual e of both signs against bright flat and clipped areas
@@ -589,6 +616,7 @@ def directed():
     case.record(1, 0, peak=(18 << 8, 17 << 8), distinct=True, expect=0)
     case.lost(4)
     case.record(2, 1, expect=0)
+
     return case
 
 
@@ -701,15 +729,74 @@ def banks():
     return case
 
 
+def geometry():
+    case = Case("geometry", 79)
+
+    # The gate at levels 1 to 3 with g^2 = 9. Each record lies half a search pixel off the
+    # pixel grid, so offset 12 is the prediction, and d counts 2^L level-0 pixels per offset.
+    # The failing displacements pass if d were taken in search-level pixels.
+    for level, variance, far, x, y in ((1, 36, 10, 301, 201), (2, 100, 10, 302, 202),
+                                        (3, 400, 8, 300, 196)):
+        covariance = (variance << 8, 0, variance << 8)
+        case.record(level, level, x=16 * x, y=16 * y, covariance=covariance,
+                    peak=((12 + far) << 8, 12 << 8), expect=6)
+        case.record(level + 1, level, x=16 * x, y=16 * y, covariance=covariance,
+                    peak=(13 << 8, 11 << 8), expect=0)
+
+    # Positions against the true motion in a pyramid of a smooth image, with the patch at the
+    # search level and one level coarser, where the template samples the patch at half pitch
+    for k, (level, patch_level) in enumerate(((0, 0), (1, 1), (2, 2), (3, 3),
+                                              (0, 1), (1, 2), (2, 3))):
+        case.record(k % 6, level, patch_level=patch_level, smooth=True, near=1, expect=0)
+
+    # Frame 1 on the configured cameras and a 640 x 480 image
+    case.cameras()
+    case.settings(gate=9.0, noise=0.25, minimum=0.1)
+    case.config(0x83, IMAGE[0] | IMAGE[1] << 16)
+    case.gyro(10, 600)
+    case.frame()
+
+    # Windows across the image's edges, filled by repeating edge pixels
+    for camera, level, x, y in ((0, 0, 10, 200), (1, 1, 630, 20), (2, 0, 300, 472),
+                                (3, 1, 6, 5)):
+        case.record(camera, level, x=16 * x, y=16 * y, image=IMAGE,
+                    error=(case.random.between(-256, 256), case.random.between(-256, 256)),
+                    near=1, expect=0)
+
+    # Predictions past the right and lower edges of the 640 x 480 image, and one inside
+    case.record(0, 0, x=16 * 700, y=16 * 240, expect=stream.OUTSIDE)
+    case.record(3, 1, x=16 * 320, y=16 * 560, expect=stream.OUTSIDE)
+    case.lost(5)
+    case.record(5, 0, x=16 * 320, y=16 * 240, expect=0)
+
+    # Frame 2 turns by about 2 rad, so that most points map behind the camera
+    case.gyro(4, 0, interval=65535, bias=(0, 32767, 0))
+    case.frame()
+    for camera in range(6):
+        case.record(camera, 0, x=16 * 320, y=16 * 240, expect=stream.OUTSIDE)
+    case.record(0, 0, x=16 * 20, y=16 * 20)
+    return case
+
+
 CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload,
-         "banks": banks}
+         "banks": banks, "geometry": geometry}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--invert-scale", action="store_true",
+                        help="sample templates at 2^(patch level - search level), which the "
+                             "position checks must reject")
     arguments = parser.parse_args()
+    if arguments.invert_scale:
+        warp = front.warp
+
+        def inverted(rotation, bank, camera, patch, patch_level, search_level):
+            return warp(rotation, bank, camera, patch, search_level, patch_level)
+
+        front.warp = inverted
     for name in arguments.names:
         if name not in CASES:
             parser.error(f"no case {name}; cases are {', '.join(CASES)}")
