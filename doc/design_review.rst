@@ -123,3 +123,94 @@ plusargs (tb/README.rst).
      - It takes no slot but keeps its place in the result order.
      - Cases ``directed`` and ``framing``: covariances that no level
        covers, between tracked records.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases
+below, again by working them through the text. Each was then tried on the
+design as it stood. Cases are named by their bench run or generator case
+(tests/cases/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The plan scales the template's sampling grid by 2^(patch level -
+       search level). With a level-0 patch and a level-1 search the template
+       shows the feature twice as large and the window half as large, so true
+       features score low, and a model written from the same text passes
+       every bit-exact test.
+     - serious
+     - Our specification already samples at a pitch of 2^(search level -
+       patch level) (Arithmetic, Template), so the design was not changed.
+       The interface specification now requires the sender to take each
+       patch at the search level or a coarser one, because a finer patch
+       leaves most samples clamped to its edge.
+     - Case ``geometry``: positions checked against the true motion in a
+       pyramid of one smooth image, with patches one level coarser than the
+       search. The same run with the scale inverted (``make cases``) stops.
+   * - 13
+     - A request names no frame. With the frame mark of n+1 taken while
+       records of frame n still wait for prediction, requests of both frames
+       interleave, and a fetch unit that serves the newest pyramid matches
+       frame n records against frame n+1 pixels.
+     - serious
+     - Bit 9 of ``win_req_data`` carries the record's frame parity. The fetch
+       unit serves each request from the pyramid of that parity and keeps a
+       frame's pyramid until its last result has left.
+     - Every request of every case is compared with the model, parity
+       included. Case ``frame`` interleaves requests of two frames.
+   * - 14
+     - A reset with 16 requests outstanding frees every slot, and a window
+       for an old request that arrives after a new record has taken slot 0
+       is accepted for it. The rest of a record cut by reset is parsed as a
+       new packet.
+     - serious
+     - The block can't tell old from new, so the interface specification
+       (Reset) now requires the fetch unit to drop every request taken
+       before the block leaves reset, and the source of ``rec_in`` to start
+       again at a packet boundary.
+     - ``test=reset``: a pulse with 16 requests outstanding, a pulse inside
+       a record and a pulse inside a window.
+   * - 15
+     - If the start test looks only at the result FIFO's free entries, a
+       result still in the pipeline and a new sweep can both count on the
+       last entry, and a long stall of ``res_out_tready`` loses a result.
+     - serious
+     - Already handled: the correlator reserves the entry when a record
+       starts, lost records included, and the formatter releases it when the
+       result's second beat leaves (unit interfaces, ``res_room`` and
+       ``res_reserve``).
+     - ``test=queue``: results held until the record queue is full, with
+       every window delivered, so sweeps wait for room many times.
+   * - 16
+     - Windows across the image edge and predictions off the image are not
+       defined. A fetch unit that moves such a window inside the image
+       shifts the result by up to 15 pixels of the search level, and a point
+       behind the camera requests an unrelated window.
+     - serious
+     - The origin is signed and the fetch unit repeats edge pixels without
+       moving the window. An image size setting (0x83) and status 8
+       (prediction outside the image, or a divisor under 2^-12 before its
+       floor) were added. Positions were already clamped, never wrapped.
+     - Case ``geometry``: windows across every edge, checked against the
+       true motion, predictions past two edges and behind the camera.
+   * - 17
+     - The level of the result position and of the gate's displacement is
+       not stated, so a gate that takes d in search-level pixels passes a
+       level-2 record 40 pixels from its prediction (d^2/S = 16 against 9).
+     - minor
+     - Already handled: positions and d were in level-0 pixels. The
+       interface specification (Coordinates) now states the pyramid's
+       pixel-centre convention, under which a level-L coordinate u is the
+       level-0 coordinate 2^L u.
+     - Case ``geometry``: gated records at levels 1, 2 and 3 whose
+       displacement fails only in level-0 pixels, and passing ones beside
+       them.
