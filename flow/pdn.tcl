@@ -22,10 +22,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch_m8 \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 \
   -offset [expr {$mesh_pitch_m9 / 4}] -spacing [expr {$mesh_pitch_m9 / 2 - $mesh_width}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $stitch_layer]
-
-# pdngen's default via arrays between wide straps above M6 are denser than the kit's
-# via spacing rules allow, so their cut pitch is opened up.
+# pdngen's default via arrays are denser than the kit's via spacing rules allow from V6
+# up (45 nm between cuts on V6 and V7, for 34 by default), so their cut pitch is opened up.
+add_pdn_connect -grid core -layers [list M2 $stitch_layer] -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers [list $stitch_layer M8] -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -38,7 +37,7 @@ foreach master [list $winbuf_master $recq_master] {
   add_pdn_stripe -grid macro_$master -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 2}]
   add_pdn_connect -grid macro_$master -layers {M4 M5}
-  add_pdn_connect -grid macro_$master -layers {M5 M8}
+  add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 }
 
 pdngen
