@@ -44,6 +44,26 @@ synchronous, so it must meet setup and hold at the block's registers like
 any west input. The block follows it two edges late (interface specification,
 Reset), and a reset pulse may be as short as one cycle.
 
+Pyramid fetch
+-------------
+
+The fetch unit answers ``win_req`` and must follow the interface
+specification (Window requests, Reset):
+
+- Serve each request from the pyramid of the frame named by its parity bit,
+  and keep a frame's pyramid until the block's last result of that frame has
+  left ``res_out``.
+- Fill pixels outside the image by repeating the edge pixels of the level,
+  and never move a window.
+- Build the pyramid so that pixel (i, j) of level L is centred on pixel
+  (2^L i, 2^L j) of level 0.
+- Drop every request taken before the block leaves reset, and restart
+  ``rec_in`` at a packet boundary.
+
+The host writes the image size (0x83) with the camera registers. Records
+whose prediction falls outside it, or behind the camera, leave with status 8
+and take no window.
+
 Scan
 ----
 
@@ -55,7 +75,7 @@ each chain from the chain listing that the flow writes.
 Views
 -----
 
-``make views`` writes the hand-off views into build/views/: GDS, LEF, the
+``make views`` writes the hand-off views into build/ftm/flow/views/: GDS, LEF, the
 netlist, SPEF, the SDC of each mode, and Liberty models at SS and FF. The
 Liberty models are written from an SDC without driving cells, one corner per
 session. The memory macros have typical timing views only, derated by 10%,
