@@ -140,12 +140,15 @@ signoff-function:
 # runs even when one before it fails, and the target fails if any did. The sign-off
 # command gets few cores, since its largest steps need about 10 GB each.
 SIGNOFF_JOBS ?= 3
+# After an intended change of the figures, SIGNOFF_FLAGS=--record rewrites runs/signoff.csv,
+# against which every other run is held to 2%.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = xcheck vt-share vt-share-bad check-floorplan check-floorplan-bad clock-report \
   slice-check slice-check-bad scan-flush scan-flush-bad
 
 signoff: backend
 	failed=""; \
-	signoff run signoff/ftm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-full || failed="$$failed signoff"; \
+	signoff run signoff/ftm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check VT_STAGES="$(STAGES) $(BACKEND_STAGES)" || failed="$$failed $$check"; \
 	done; \
