@@ -201,7 +201,8 @@ design as it stood. Cases are named by their bench run or generator case
        (prediction outside the image, or a divisor under 2^-12 before its
        floor) were added. Positions were already clamped, never wrapped.
      - Case ``geometry``: windows across every edge, checked against the
-       true motion, predictions past two edges and behind the camera.
+       true motion, predictions on both sides of the right and lower edges,
+       far past them and behind the camera.
    * - 17
      - The level of the result position and of the gate's displacement is
        not stated, so a gate that takes d in search-level pixels passes a

@@ -333,6 +333,29 @@ class Case:
                             expect=stream.NO_LEVEL)
                 found += 1
 
+    def predicted_at(self, camera, want_x, want_y):
+        # A record position whose prediction is exactly (want_x, want_y) in Q12.4, found by
+        # stepping the position by the prediction's error and then searching close by
+        settings = Settings()
+        for last, data in self.beats:
+            settings.beat(last, data)
+        bank = settings.parity
+
+        def predicted(x, y):
+            token = front.predict(settings.rotation, bank, {"camera": camera, "x": x, "y": y,
+                                                            "xx": 256, "xy": 0, "yy": 256})
+            return token["x"], token["y"]
+
+        x, y = want_x, want_y
+        for _ in range(20):
+            got_x, got_y = predicted(x, y)
+            x, y = x + want_x - got_x, y + want_y - got_y
+        for step_x in range(-4, 5):
+            for step_y in range(-4, 5):
+                if predicted(x + step_x, y + step_y) == (want_x, want_y):
+                    return x + step_x, y + step_y
+        raise SystemExit(f"{self.name}: no position predicts to ({want_x}, {want_y})")
+
     # WINDOWS
 
     def fetch(self, record, token, frame):
@@ -762,6 +785,14 @@ def geometry():
         case.record(camera, level, x=16 * x, y=16 * y, image=IMAGE,
                     error=(case.random.between(-256, 256), case.random.between(-256, 256)),
                     near=1, expect=0)
+
+    # Predictions on the last pixel inside the right and lower edges, and on the first outside
+    for camera, level, want_x, want_y, status in (
+            (1, 0, 16 * IMAGE[0] - 1, 16 * 200, None), (2, 0, 16 * IMAGE[0], 16 * 200, stream.OUTSIDE),
+            (3, 1, 16 * 300, 16 * IMAGE[1] - 1, None), (4, 1, 16 * 300, 16 * IMAGE[1], stream.OUTSIDE)):
+        x, y = case.predicted_at(camera, want_x, want_y)
+        plan = {"expect": status} if status is not None else {}
+        case.record(camera, level, x=x, y=y, image=IMAGE, **plan)
 
     # Predictions past the right and lower edges of the 640 x 480 image, and one inside
     case.record(0, 0, x=16 * 700, y=16 * 240, expect=stream.OUTSIDE)
