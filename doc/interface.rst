@@ -178,16 +178,17 @@ The window is 32 rows of 32 pixels at level L, starting at the origin. It
 arrives as 32 contiguous beats (``tvalid`` may drop between them) with the
 request's tag on ``tuser`` on every beat and ``tlast`` on beat 31.
 
-A window may start or reach outside the image. The fetch unit must then
-repeat the image's edge pixels, clamping each coordinate to the image at
-level L, and must never move the window, since the block places the result
-from the origin that it requested.
+A window may start or reach outside the image, whose level-L pixels run
+from 0 to (width - 1) >> L across and from 0 to (height - 1) >> L down. The
+fetch unit must then repeat the edge pixels, clamping each coordinate to
+that range, and must never move the window, since the block places the
+result from the origin that it requested.
 
 The fetch unit must serve each request from the pyramid of the frame that
 its parity names. The block takes the frame mark of frame n+1 as soon as
-every record of frame n-1 has retired, so requests of frames n and n+1 can
-alternate, and a record lost at prediction sends no request, so the frame
-boundary can't be found by counting requests. The fetch unit must keep the
+every record of frame n-1 has retired, so requests of frame n+1 can follow
+those of frame n at once. A record lost at prediction sends no request, so
+the fetch unit can't find the frame boundary by counting requests. The fetch unit must keep the
 pyramid of frame n until the last result of frame n has left ``res_out``.
 
 Results on res_out
