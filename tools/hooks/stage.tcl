@@ -25,6 +25,12 @@ if {$::env(STAGE) in {cts global_route detail_route eco final}} {
 if {$::env(STAGE) in {detail_route eco final}} {
   lappend allowed DRT-9890
 }
+
+# In the ECO, a moved SRAM clock pin joins a net whose extracted parasitics lack it, and
+# the net's delay is estimated until the router has routed it again and it is extracted.
+if {$::env(STAGE) eq "eco"} {
+  lappend allowed STA-3192
+}
 if {[dict exists $stage_checks $::env(STAGE)]} {
   check_run -allow $allowed [dict get $stage_checks $::env(STAGE)]
 }
