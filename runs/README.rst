@@ -81,6 +81,33 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 1 track
      - 0 router; deck 27,426 in 3 classes
      - 33,366 with macros (59%)
+   * - grid-vias: sign-off DRC only
+     - 0249059 on the netlist of b235679
+     - final, sign-off drc, grid and routing
+     - 0 (flow, worst path +16.1)
+     - 0
+     - +8.5 (FF, flow)
+     - not kept
+     - 0 router; deck: no judged class
+     - not kept
+   * - route-third: make signoff from a clean checkout
+     - 1742ea3
+     - sign-off
+     - +29.1 (SS, sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 6 tracks
+     - 0 router; deck passes; clock slew at TT fails
+     - 33,641 with macros (59%)
+   * - route-third ECO: SRAM clock pin moved
+     - 2b5c778
+     - ECO, final
+     - +29.1 (SS, sign-off slack check)
+     - 0
+     - +6.3 (FF, sign-off slack check)
+     - 6 tracks
+     - 0 router; deck and clocks check not finished
+     - 33,641 with macros (59%)
 
 Records
 -------
@@ -90,5 +117,9 @@ Records
 - route-first.rst: the first routed block, the two faults of the first
   back-end pass, and the overflow that the slice columns left.
 - route-second.rst: the whole sign-off run of the routed block.
-- signoff.csv: the main figures of that run, written by the sign-off
-  command's ``--record`` option; later runs are compared with it.
+- route-third.rst: the grid's via fix, the RTL of the second review, the
+  whole ``make signoff`` from a clean checkout, and the ECO for the clock
+  slew that it found.
+- signoff.csv: the main figures of the clean run of route-third, written by
+  the sign-off command's ``--record`` option; later runs are compared with
+  it.

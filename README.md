@@ -11,70 +11,87 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off.** The figures come from the routed block of commit b235679 and its whole sign-off run (runs/route-second.rst), whose verdict was SIGNOFF FAIL: 27 checks passed and only drc failed, on three rule classes in the power grid's vias that now stand in signoff/pending.
+**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's equiv, electrical, slack and routing checks pass; its clocks check and DRC had not finished when this was written, and a whole sign-off of the ECO's layout has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.943 ns | slack >= 0 | +22.3 ps worst (func, SS), shift +7.49 ns | runs/route-second.rst |
-| hold at SS and FF | slack >= 0 | +18.3 ps at SS, +8.0 ps at FF | runs/route-second.rst |
+| setup at SS, 0.943 ns | slack >= 0 | +29.1 ps worst (func, SS), shift +7.48 ns | sign-off, 1742ea3 |
+| hold at SS and FF | slack >= 0 | +14.7 ps at SS, +6.3 ps at FF | sign-off, 1742ea3 |
 | feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | bench `+test=workload` |
 | latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | bench `+test=workload` |
-| SLVT share | <= 25% of cells | 6.3% at the final stage | runs/route-second.rst |
-| starting utilization | 54% | 53.8% at the floorplan | runs/place-first.rst |
-| outline | rectangle 1.4:1, west and east long | core 201.47 x 282.96 um (1.404), die 205.79 x 287.28 um | runs/place-first.rst |
-| size | about 50,000 cells planned, 150,000 at most | 117,378 synthesized at ROWS = 4 | runs/synth-rows.rst |
-| static IR drop | <= 2% per rail | 1.79% on VDD (12.5 mV), 1.29% on VSS, with the macros' 2.0 and 2.5 mW | runs/route-second.rst |
-| signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers, no signal above M7 | runs/route-second.rst |
-| DRC | kit deck | 3 rule classes beyond a stock block's, 27,426 markers, all in the power grid's vias (open) | runs/route-second.rst |
-| line and branch coverage | >= 90% | 99.3% and 96.5% | runs/route-second.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 | runs/route-second.rst |
-| clock skew at port registers | within 30 ps or 5% of the mean | 14.7 ps worst (SS), sign-off clocks check passes | runs/route-first.rst |
-| power on the workload | | 84.6 mW at TT, macros included | runs/route-second.rst |
+| SLVT share | <= 25% of cells | 4.2% at the final stage, 5.6% at most (after the clock tree) | own check, 1742ea3 |
+| starting utilization | 54% | 53.9% at the floorplan | 1742ea3 |
+| outline | rectangle 1.4:1, west and east long | core 201.69 x 282.96 um (1.403), die 206.01 x 287.28 um = 59,183 um^2 | sign-off, 1742ea3 |
+| size | about 50,000 cells planned, 150,000 at most | 118,403 synthesized at ROWS = 4, 147,384 after routing | sign-off, 1742ea3 |
+| static IR drop | <= 2% per rail | 1.41% on VDD (9.9 mV), 1.63% on VSS (11.4 mV), with the macros' 2.0 and 2.5 mW | sign-off, 1742ea3 |
+| signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers | sign-off, 1742ea3 |
+| DRC | kit deck, no class beyond a stock block's | passes on 122 of 609 windows; a second draw (`--seed 2`) of the same layout passes too | sign-off, 1742ea3 |
+| clock slew at TT | <= 60 ps | 65.1 ps at 24 pins (open, see above) | sign-off, 1742ea3 |
+| clock skew at port registers | within 5% of the period of the mean | 17.8 ps worst (SS); own report 13.9 ps | sign-off, 1742ea3 |
+| line and branch coverage | >= 90% | 99.5% and 97.0% | sign-off, 1742ea3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | sign-off, 1742ea3 |
+| power on the workload | | 84.8 mW at TT, macros included | sign-off, 1742ea3 |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
-macros.
+macros. The sign-off command runs the DRC deck on a sample of the die's
+windows, so DRC is shown for the sampled windows only.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL is frozen as of commit ef23ddf. A later RTL change needs
-a reason from a report, a review or a failing test, given in its commit.
+RTL freeze: the RTL was frozen at commit ef23ddf. Since then it changed once,
+in c4c69c1, for two cases of the second review (doc/design_review.rst, rows
+13 and 16): the frame parity in each window request and status 8 for
+predictions outside the image.
 
 Closed:
 
 - the specification (doc/plan.rst, doc/interface.rst, doc/front.rst,
-  doc/units.rst) and the design review table (doc/design_review.rst);
-- the bit-exact reference model and the generated cases;
+  doc/units.rst) and the design review table with both reviews
+  (doc/design_review.rst);
+- the bit-exact reference model and the generated cases, whose generator
+  also checks positions and statuses against the scene (`make cases`);
 - the whole RTL at full size with all eight macros;
 - the self-checking testbench, nine runs, with coverage and mutants;
 - constraints for `func` and `shift`;
 - the flow from synthesis to GDS and the hand-off views, each stage a
-  script with its checkpoint;
+  script with its checkpoint, and an ECO stage on the routed database;
+- DRC: the power grid's via stacks now keep the deck's spacing and width
+  rules (runs/route-third.rst);
+- `make signoff` from a clean checkout in one piece: synthesis, layout, GDS,
+  views, the whole sign-off and every own check (2 hours 38 minutes);
 - the project's own checks, each also seen to fail on a damaged input: the
   four-state check, the SLVT share, the floorplan and scan check, the slice
-  check, the scan flush of all eight chains, and the clock report.
+  check, the scan flush of all eight chains, the clock report, and the
+  case generator's checks.
 
 Open (signoff/pending lists each item with its figure):
 
-- DRC: V6 spacing in the power grid's via stacks (27,418 markers) and two
-  M6 width rules at the south-east record queue macros (8 markers). Each
-  is a class that a stock block does not have. The fix is a wider cut pitch
-  on the grid's stacked connections and a look at the macro straps' M6
-  landing pads; it needs one more layout and sign-off run.
-- `make signoff` has not run in one piece from a clean checkout. CI ran the
-  flow through placement from a clean clone, the back end ran in the work
-  tree, and the whole sign-off ran on a copy of that layout.
+- Clock slew at TT: 65.1 ps against 60 ps at 24 pins in the whole run of
+  1742ea3, on a clock leaf that carried two SRAM clock pins. The ECO stage
+  of 2b5c778 splits them (leaf load from about 70 fF to about 41 fF); the
+  sign-off clocks check has not yet been seen to pass on that layout.
+- A whole `make signoff` of the ECO commit from a clean checkout, which
+  would be the first run that could give SIGNOFF PASS.
 
 Noticed and left as it is:
 
-- The design has 117,378 cells against the plan's 50,000, mostly registers
+- The design has 118,403 cells against the plan's 50,000, mostly registers
   that do not scale with the row units (runs/synth-rows.rst).
-- About 16,800 of the routed block's cells are hold buffers, mostly on scan
+- 17,354 of the routed block's cells are hold buffers, mostly on scan
   paths from registers on gated clock branches to registers on free ones.
-- Global routing ends with one track of overflow; the detailed route is
-  clean (runs/route-first.rst).
+- Global routing ends with 6 tracks of overflow on 6 edges; the detailed
+  route is clean.
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells
   and the sign-off command checks them by their LEF pins.
+- The sign-off `rtl` check rests part of its compare points on random
+  cycles rather than a full proof.
+- Mutants stand at 26 of 30, one above the bar. The four survivors over all
+  modules and the two in control logic are argued, not proved, to be
+  equivalent (runs/route-third.rst).
+- The block cannot tell a window for a request sent before a reset from
+  one sent after it; the interface specification puts that duty on the
+  fetch unit.
 
 ## Layout of the repository
 
@@ -106,7 +123,7 @@ CI runs it through `.ci/run`, one check at a time (`make ci-list` names
 them), so that one failure does not hide the others.
 
 It runs `signoff run signoff/ftm.toml --only lock,design,bench` and then
-coverage and mutants, the four-state check, the flow through detail
+coverage and mutants, the case generator's checks, the four-state check, the flow through detail
 placement, the floorplan and scan check (and its run on a damaged copy,
 which must fail), the SLVT share (and its run on an SLVT-heavy netlist),
 the early sign-off on the placed DEF and the equivalence proof of the placed
@@ -114,5 +131,7 @@ netlist.
 
 `make backend` continues to the routed block, GDS and views in
 build/ftm/flow/, and `make signoff` runs the whole sign-off and every own
-check on it. Each layout stage restarts from the first stage whose inputs'
+check on it. The clean run above was
+`make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`;
+the layout is the same bit for bit at these thread counts. Each layout stage restarts from the first stage whose inputs'
 content changed. `python3 tests/gen_cases.py` regenerates the cases.
