@@ -206,10 +206,12 @@ had run when this record was written:
 
   signoff run signoff/ftm.toml --only drc,routing -D layout=COPY -j 5
   PASS  routing      6 of 6 items passed, 1784 s
+  PASS  drc          3 of 3 items passed, 3129 s
+          note: the deck ran on 122 of the die's 609 windows; --seed draws others
 
 Slack is unchanged to within 0.3 ps at every mode and corner (func SS
-+29.1 ps setup, FF +6.3 ps hold). The clocks check and the DRC deck on this
-layout had not finished, so the clock slew at TT after the ECO is not yet
-measured by the sign-off command, and the miss stays in signoff/pending.
++29.1 ps setup, FF +6.3 ps hold). The clocks check on this layout had not
+finished, so the clock slew at TT after the ECO is not yet measured by the
+sign-off command, and the miss stays in signoff/pending.
 The next step is a whole ``make signoff`` from a clean checkout of the ECO
 commit.

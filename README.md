@@ -11,7 +11,7 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's equiv, electrical, slack and routing checks pass; its clocks check and DRC had not finished when this was written, and a whole sign-off of the ECO's layout has not run.
+**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's equiv, electrical, slack, routing and DRC checks pass; its clocks check had not finished when this was written, and a whole sign-off of the ECO's layout has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
