@@ -106,7 +106,7 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - +6.3 (FF, sign-off slack check)
      - 6 tracks
-     - 0 router; deck passes; clocks check not finished
+     - 0 router; deck and clocks check pass
      - 33,641 with macros (59%)
 
 Records

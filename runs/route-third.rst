@@ -209,9 +209,13 @@ had run when this record was written:
   PASS  drc          3 of 3 items passed, 3129 s
           note: the deck ran on 122 of the die's 609 windows; --seed draws others
 
-Slack is unchanged to within 0.3 ps at every mode and corner (func SS
-+29.1 ps setup, FF +6.3 ps hold). The clocks check on this layout had not
-finished, so the clock slew at TT after the ECO is not yet measured by the
-sign-off command, and the miss stays in signoff/pending.
+  signoff run signoff/ftm.toml --only clocks,slack,electrical,equiv (continued)
+  PASS  clocks       10 of 10 items passed, 4722 s
+
+The worst clock slew at TT is now 46.1 ps (``u_recq.g_upper[3]``, read
+data register), with 0 of 25,078 pins over 60 ps, and port skew is
+17.8 ps at SS as before. Slack is unchanged to within 0.3 ps at every mode
+and corner (func SS +29.1 ps setup, FF +6.3 ps hold). Nothing fails under
+the clock slew rows any more, so they left signoff/pending.
 The next step is a whole ``make signoff`` from a clean checkout of the ECO
 commit.

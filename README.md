@@ -11,7 +11,7 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's equiv, electrical, slack, routing and DRC checks pass; its clocks check had not finished when this was written, and a whole sign-off of the ECO's layout has not run.
+**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's clocks check passes (worst clock slew at TT 46.1 ps), and so do its equiv, electrical, slack, routing and DRC checks; the other checks have not run on it, and a whole sign-off of the ECO's layout has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ row units (`ROWS = 4`).
 | static IR drop | <= 2% per rail | 1.41% on VDD (9.9 mV), 1.63% on VSS (11.4 mV), with the macros' 2.0 and 2.5 mW | sign-off, 1742ea3 |
 | signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers | sign-off, 1742ea3 |
 | DRC | kit deck, no class beyond a stock block's | passes on 122 of 609 windows; a second draw (`--seed 2`) of the same layout passes too | sign-off, 1742ea3 |
-| clock slew at TT | <= 60 ps | 65.1 ps at 24 pins (open, see above) | sign-off, 1742ea3 |
+| clock slew at TT | <= 60 ps | 65.1 ps at 24 pins at 1742ea3; 46.1 ps, 0 over, after the ECO | sign-off, 1742ea3; `--only clocks` on the ECO's layout, 2b5c778 |
 | clock skew at port registers | within 5% of the period of the mean | 17.8 ps worst (SS); own report 13.9 ps | sign-off, 1742ea3 |
 | line and branch coverage | >= 90% | 99.5% and 97.0% | sign-off, 1742ea3 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | sign-off, 1742ea3 |
@@ -65,14 +65,14 @@ Closed:
   check, the scan flush of all eight chains, the clock report, and the
   case generator's checks.
 
-Open (signoff/pending lists each item with its figure):
+Open (signoff/pending is empty, since nothing fails on the current layout
+in the checks that have run on it):
 
-- Clock slew at TT: 65.1 ps against 60 ps at 24 pins in the whole run of
-  1742ea3, on a clock leaf that carried two SRAM clock pins. The ECO stage
-  of 2b5c778 splits them (leaf load from about 70 fF to about 41 fF); the
-  sign-off clocks check has not yet been seen to pass on that layout.
-- A whole `make signoff` of the ECO commit from a clean checkout, which
-  would be the first run that could give SIGNOFF PASS.
+- A whole `make signoff` of the ECO commit 2b5c778 from a clean checkout,
+  which would be the first run that could give SIGNOFF PASS. The last whole
+  run (1742ea3) failed only the clock slew at TT, which the ECO fixed; on
+  the ECO's layout the clocks, slack, electrical, equiv, routing and DRC
+  checks have passed, and the rest has not run.
 
 Noticed and left as it is:
 
