@@ -108,6 +108,15 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 6 tracks
      - 0 router; deck and clocks check pass
      - 33,641 with macros (59%)
+   * - signoff-clean: whole ``make signoff``, SIGNOFF PASS
+     - adaa705
+     - ECO, final, sign-off
+     - +29.1 (SS, sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 6 tracks
+     - 0 router; deck passes; all 28 checks pass
+     - 33,641 with macros (59%)
 
 Records
 -------
@@ -120,6 +129,8 @@ Records
 - route-third.rst: the grid's via fix, the RTL of the second review, the
   whole ``make signoff`` from a clean checkout, and the ECO for the clock
   slew that it found.
-- signoff.csv: the main figures of the clean run of route-third, written by
-  the sign-off command's ``--record`` option; later runs are compared with
-  it.
+- signoff-clean.rst: the whole ``make signoff`` from a clean checkout of
+  the ECO commit, the first run with the verdict SIGNOFF PASS.
+- signoff.csv: the main figures of the clean run of signoff-clean, written
+  by the sign-off command's ``--record`` option; later runs are compared
+  with it.

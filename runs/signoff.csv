@@ -11,8 +11,8 @@ ftm,hold_slack_ns,0.006302
 ftm,interval_times_rows,5048
 ftm,latency_over_sweep,47
 ftm,period_ns,0.943
-ftm,power_mw,84.8003
+ftm,power_mw,84.8008
 ftm,setup_slack_ns,0.029114
 ftm,synth_cells,118395
 ftm,timed_endpoints,129025
-ftm,wire_length_um,1.3396e+06
+ftm,wire_length_um,1.33962e+06

@@ -11,26 +11,26 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off.** The figures come from `make signoff` run in one piece from a clean checkout of commit 1742ea3 (runs/route-third.rst). Its verdict was SIGNOFF FAIL: 27 checks passed and only `clocks` failed, on the clock slew at the typical corner (65.1 ps against 60 ps at 24 of 25,078 clock pins, all on one leaf buffer that also drove two SRAM clock pins). Every check of the project's own passed. The ECO stage now moves one of those SRAM clock pins to a leaf of its own (commit 2b5c778, flow only). On a copy of that layout the sign-off command's clocks check passes (worst clock slew at TT 46.1 ps), and so do its equiv, electrical, slack, routing and DRC checks; the other checks have not run on it, and a whole sign-off of the ECO's layout has not run.
+**Status: signed off.** `make signoff`, run in one piece from a clean checkout of commit adaa705, ended with SIGNOFF PASS: 28 checks passed and none failed (runs/signoff-clean.rst). Every check of the project's own passed in the same run. The figures below come from that run unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.943 ns | slack >= 0 | +29.1 ps worst (func, SS), shift +7.48 ns | sign-off, 1742ea3 |
-| hold at SS and FF | slack >= 0 | +14.7 ps at SS, +6.3 ps at FF | sign-off, 1742ea3 |
+| setup at SS, 0.943 ns | slack >= 0 | +29.1 ps worst (func, SS), shift +7.48 ns | sign-off, adaa705 |
+| hold at SS and FF | slack >= 0 | +14.7 ps at SS, +6.3 ps at FF | sign-off, adaa705 |
 | feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | bench `+test=workload` |
 | latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | bench `+test=workload` |
-| SLVT share | <= 25% of cells | 4.2% at the final stage, 5.6% at most (after the clock tree) | own check, 1742ea3 |
-| starting utilization | 54% | 53.9% at the floorplan | 1742ea3 |
-| outline | rectangle 1.4:1, west and east long | core 201.69 x 282.96 um (1.403), die 206.01 x 287.28 um = 59,183 um^2 | sign-off, 1742ea3 |
-| size | about 50,000 cells planned, 150,000 at most | 118,403 synthesized at ROWS = 4, 147,384 after routing | sign-off, 1742ea3 |
-| static IR drop | <= 2% per rail | 1.41% on VDD (9.9 mV), 1.63% on VSS (11.4 mV), with the macros' 2.0 and 2.5 mW | sign-off, 1742ea3 |
-| signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers | sign-off, 1742ea3 |
-| DRC | kit deck, no class beyond a stock block's | passes on 122 of 609 windows; a second draw (`--seed 2`) of the same layout passes too | sign-off, 1742ea3 |
-| clock slew at TT | <= 60 ps | 65.1 ps at 24 pins at 1742ea3; 46.1 ps, 0 over, after the ECO | sign-off, 1742ea3; `--only clocks` on the ECO's layout, 2b5c778 |
-| clock skew at port registers | within 5% of the period of the mean | 17.8 ps worst (SS); own report 13.9 ps | sign-off, 1742ea3 |
-| line and branch coverage | >= 90% | 99.5% and 97.0% | sign-off, 1742ea3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | sign-off, 1742ea3 |
-| power on the workload | | 84.8 mW at TT, macros included | sign-off, 1742ea3 |
+| SLVT share | <= 25% of cells | 4.2% at the final stage, 5.6% at most (after the clock tree) | own check, adaa705 |
+| starting utilization | 54% | 53.9% at the floorplan | adaa705 |
+| outline | rectangle 1.4:1, west and east long | core 201.69 x 282.96 um (1.403), die 206.01 x 287.28 um = 59,183 um^2 | sign-off, adaa705 |
+| size | about 50,000 cells planned, 150,000 at most | 118,403 synthesized at ROWS = 4, 147,384 after routing | sign-off, adaa705 |
+| static IR drop | <= 2% per rail | 1.41% on VDD (9.9 mV), 1.63% on VSS (11.4 mV), with the macros' 2.0 and 2.5 mW | sign-off, adaa705 |
+| signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers | sign-off, adaa705 |
+| DRC | kit deck, no class beyond a stock block's | passes on 122 of 609 windows; a second draw (`--seed 2`) passed on the layout before the ECO (1742ea3) | sign-off, adaa705 |
+| clock slew at TT | <= 60 ps | 46.1 ps, 0 of 25,078 pins over (65.1 ps before the ECO, at 1742ea3) | sign-off, adaa705 |
+| clock skew at port registers | within 5% of the period of the mean | 17.8 ps worst (SS); own report 13.9 ps | sign-off, adaa705 |
+| line and branch coverage | >= 90% | 99.5% and 97.0% | sign-off, adaa705 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 | sign-off, adaa705 |
+| power on the workload | | 84.8 mW at TT, macros included | sign-off, adaa705 |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
@@ -59,20 +59,17 @@ Closed:
 - DRC: the power grid's via stacks now keep the deck's spacing and width
   rules (runs/route-third.rst);
 - `make signoff` from a clean checkout in one piece: synthesis, layout, GDS,
-  views, the whole sign-off and every own check (2 hours 38 minutes);
+  views, the whole sign-off and every own check (2 hours 36 minutes at
+  adaa705, SIGNOFF PASS, runs/signoff-clean.rst);
+- the clock slew at TT that the run of 1742ea3 failed: the ECO stage moves
+  the second SRAM clock pin off a shared leaf (runs/route-third.rst);
 - the project's own checks, each also seen to fail on a damaged input: the
   four-state check, the SLVT share, the floorplan and scan check, the slice
   check, the scan flush of all eight chains, the clock report, and the
   case generator's checks.
 
-Open (signoff/pending is empty, since nothing fails on the current layout
-in the checks that have run on it):
-
-- A whole `make signoff` of the ECO commit 2b5c778 from a clean checkout,
-  which would be the first run that could give SIGNOFF PASS. The last whole
-  run (1742ea3) failed only the clock slew at TT, which the ECO fixed; on
-  the ECO's layout the clocks, slack, electrical, equiv, routing and DRC
-  checks have passed, and the rest has not run.
+Open: nothing that a check of the sign-off command or of the project's own
+fails; signoff/pending is empty. The weaknesses below stay listed.
 
 Noticed and left as it is:
 
@@ -105,7 +102,7 @@ Noticed and left as it is:
 | constraints/ | one SDC per mode, `func` and `shift` |
 | flow/ | one script per layout stage, and the stage settings |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits; a pending list stands there while a miss is open |
 | runs/ | the table of runs, a record of each run that decided something, pictures and report excerpts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
