@@ -12,6 +12,18 @@ regsub {,\s*scan_out\s*\)} $header ")" header
 regsub {scan_out\s*,\s*} $header "" header
 set body [string range $text [expr {$header_end + 1}] end]
 regsub {\n(\s*)output(\s*\[7:0\])?\s+scan_out;} $body "\n\\1wire\\2 scan_out;" body
+# DAMAGE
+# For the run that must fail, the buffer that drives the named output port becomes an
+# inverter. A port with no buffer cell as its driver stops the script.
+if {[info exists ::env(DAMAGE_PORT)] && $::env(DAMAGE_PORT) ne ""} {
+  set port [string map {\[ \\\[ \] \\\]} $::env(DAMAGE_PORT)]
+  if {![regexp -indices "\n\\s*(BUFx\\w+)\\s+\\S+\\s*\\(\[^;\]*\\.Y\\($port\\)\\);" $body -> cell]} {
+    puts stderr "equiv_prepare: no buffer drives $::env(DAMAGE_PORT)"
+    exit 1
+  }
+  set body [string replace $body {*}$cell INVx2_ASAP7_75t_L]
+  puts "equiv_prepare: the buffer of $::env(DAMAGE_PORT) is now an inverter"
+}
 set file [open $netlist_out w]
 puts -nonewline $file "$header$body"
 close $file
