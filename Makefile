@@ -144,7 +144,7 @@ SIGNOFF_JOBS ?= 3
 # against which every other run is held to 2%.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xcheck vt-share vt-share-bad check-floorplan check-floorplan-bad clock-report \
-  slice-check slice-check-bad scan-flush scan-flush-bad
+  slice-check slice-check-bad scan-flush scan-flush-bad equiv-final equiv-final-bad
 
 signoff: backend
 	failed=""; \
