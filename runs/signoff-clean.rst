@@ -146,5 +146,25 @@ From the same log:
 The clock report lines are those of the slow corner; at the fast corner the worst port
 register sits 8.2 ps off the mean.
 
+Equivalence of the routed netlist
+---------------------------------
+
+The sign-off command's ``rtl`` check rests 2,065 of its 77,047 compare
+points on random cycles. After the run, the project's own equivalence proof
+was added for the routed netlist (targets ``equiv-final`` and
+``equiv-final-bad``, commit 9db255d, now part of ``make signoff``) and run
+on this run's build folder with 8 threads:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+  equiv_prepare: the buffer of res_out_tdata[0] is now an inverter
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1043 s; ...
+  eqcheck gave no proof for the damaged netlist, as it should
+
+The proof took about a minute, the damaged copy 17 minutes. The proof holds
+with ``scan_en`` at 0 and ``scan_out`` left out; the chains are checked by
+the scan flush.
+
 The picture runs/ftm-routed.png was drawn from this run's final DEF with
 scripts/layout_image.tcl and scaled down to 450 pixels wide.

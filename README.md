@@ -65,7 +65,9 @@ Closed:
   the second SRAM clock pin off a shared leaf (runs/route-third.rst);
 - the project's own checks, each also seen to fail on a damaged input: the
   four-state check, the SLVT share, the floorplan and scan check, the slice
-  check, the scan flush of all eight chains, the clock report, and the
+  check, the scan flush of all eight chains, the clock report, the
+  equivalence proof of the routed netlist against the RTL (added after the
+  run of adaa705 and run on its build, runs/signoff-clean.rst), and the
   case generator's checks.
 
 Open: nothing that a check of the sign-off command or of the project's own
@@ -81,8 +83,10 @@ Noticed and left as it is:
   route is clean.
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells
   and the sign-off command checks them by their LEF pins.
-- The sign-off `rtl` check rests part of its compare points on random
-  cycles rather than a full proof.
+- The sign-off `rtl` check rests 2,065 of 77,047 compare points on random
+  cycles rather than a full proof. The project's own proof (`make
+  equiv-final`) proves the routed netlist equal to the RTL with no random
+  part, with `scan_en` held at 0 and the SRAMs compared at their pins.
 - Mutants stand at 26 of 30, one above the bar. The four survivors over all
   modules and the two in control logic are argued, not proved, to be
   equivalent (runs/route-third.rst).
