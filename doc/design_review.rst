@@ -156,6 +156,8 @@ design as it stood. Cases are named by their bench run or generator case
      - Case ``geometry``: positions checked against the true motion in a
        pyramid of one smooth image, with patches one level coarser than the
        search. The same run with the scale inverted (``make cases``) stops.
+       The sign-off ``faults`` check plants the inverted scale in the RTL,
+       and the bench fails on it.
    * - 13
      - A request names no frame. With the frame mark of n+1 taken while
        records of frame n still wait for prediction, requests of both frames
@@ -166,7 +168,9 @@ design as it stood. Cases are named by their bench run or generator case
        unit serves each request from the pyramid of that parity and keeps a
        frame's pyramid until its last result has left.
      - Every request of every case is compared with the model, parity
-       included. Case ``frame`` interleaves requests of two frames.
+       included. Case ``frame`` interleaves requests of two frames. The
+       ``faults`` check plants requests that always name parity 0, and the
+       bench fails on it.
    * - 14
      - A reset with 16 requests outstanding frees every slot, and a window
        for an old request that arrives after a new record has taken slot 0
@@ -189,7 +193,9 @@ design as it stood. Cases are named by their bench run or generator case
        result's second beat leaves (unit interfaces, ``res_room`` and
        ``res_reserve``).
      - ``test=queue``: results held until the record queue is full, with
-       every window delivered, so sweeps wait for room many times.
+       every window delivered, so sweeps wait for room many times. The
+       ``faults`` check plants a start test that counts only the results in
+       the FIFO, and the bench fails on it.
    * - 16
      - Windows across the image edge and predictions off the image are not
        defined. A fetch unit that moves such a window inside the image
@@ -202,7 +208,8 @@ design as it stood. Cases are named by their bench run or generator case
        floor) were added. Positions were already clamped, never wrapped.
      - Case ``geometry``: windows across every edge, checked against the
        true motion, predictions on both sides of the right and lower edges,
-       far past them and behind the camera.
+       far past them and behind the camera. The ``faults`` check plants a
+       predictor that never gives status 8, and the bench fails on it.
    * - 17
      - The level of the result position and of the gate's displacement is
        not stated, so a gate that takes d in search-level pixels passes a

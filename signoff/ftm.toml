@@ -45,3 +45,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+# FAULTS
+# Each is a case of the second design review (doc/design_review.rst), planted in a copy of
+# the RTL; the bench must fail on it.
+[[fault]]
+patch = "tests/faults/template_scale_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_parity_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_room_ignores_pipeline.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/outside_never_set.patch"
+fails = "bench"
