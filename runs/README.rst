@@ -130,7 +130,9 @@ Records
   whole ``make signoff`` from a clean checkout, and the ECO for the clock
   slew that it found.
 - signoff-clean.rst: the whole ``make signoff`` from a clean checkout of
-  the ECO commit, the first run with the verdict SIGNOFF PASS.
+  the ECO commit, the first run with the verdict SIGNOFF PASS, and the
+  checks added after it (the routed netlist's equivalence proof and the
+  planted faults).
 - signoff.csv: the main figures of the clean run of signoff-clean, written
   by the sign-off command's ``--record`` option; later runs are compared
   with it.

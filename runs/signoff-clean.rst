@@ -166,5 +166,21 @@ The proof took about a minute, the damaged copy 17 minutes. The proof holds
 with ``scan_en`` at 0 and ``scan_out`` left out; the chains are checked by
 the scan flush.
 
+Planted faults
+--------------
+
+The whole run listed no ``[[fault]]`` (``faults`` N/A). Four faults of the
+second design review were then listed (commit c152bcf, tests/faults) and
+the check run alone, ``signoff run signoff/ftm.toml --only faults -j 4``,
+on that commit:
+
+::
+
+  PASS  faults       4 of 4 items passed, 134 s
+  request_parity_dropped: caught by bench:run/test=directed: BENCH FAIL: 143 errors, after: ERROR at edge 3573 (directed): request 12: got tag 10 camera 0 level 0 parity 0 ..., expected tag 0 camera 0 level 0 parity 1 ...
+  result_room_ignores_pipeline: caught by bench:run/test=directed: BENCH FAIL: 15 errors, after: ERROR at edge 248836 (framing): record 10 beat 1: ...
+  template_scale_inverted: caught by bench:run/test=directed: BENCH FAIL: 18 errors, after: ERROR at edge 29477 (directed): record 25 beat 0: ...
+  outside_never_set: caught by bench:run/test=directed: BENCH FAIL: 12 errors, after: ERROR at edge 273527 (banks): record 17 beat 0: ...
+
 The picture runs/ftm-routed.png was drawn from this run's final DEF with
 scripts/layout_image.tcl and scaled down to 450 pixels wide.

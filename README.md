@@ -61,6 +61,10 @@ Closed:
 - `make signoff` from a clean checkout in one piece: synthesis, layout, GDS,
   views, the whole sign-off and every own check (2 hours 36 minutes at
   adaa705, SIGNOFF PASS, runs/signoff-clean.rst);
+- four faults of the second review planted for the sign-off command's
+  `faults` check (tests/faults), all caught by the bench: `--only faults`
+  at c152bcf, after the whole run, which had none listed
+  (runs/signoff-clean.rst);
 - the clock slew at TT that the run of 1742ea3 failed: the ECO stage moves
   the second SRAM clock pin off a shared leaf (runs/route-third.rst);
 - the project's own checks, each also seen to fail on a damaged input: the
