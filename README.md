@@ -22,7 +22,7 @@ row units (`ROWS = 4`).
 | SLVT share | <= 25% of cells | 4.2% at the final stage, 5.6% at most (after the clock tree) | own check, adaa705 |
 | starting utilization | 54% | 53.9% at the floorplan | adaa705 |
 | outline | rectangle 1.4:1, west and east long | core 201.69 x 282.96 um (1.403), die 206.01 x 287.28 um = 59,183 um^2 | sign-off, adaa705 |
-| size | about 50,000 cells planned, 150,000 at most | 118,403 synthesized at ROWS = 4, 147,384 after routing | sign-off, adaa705 |
+| size | about 50,000 cells planned, 150,000 at most | 118,395 standard cells synthesized at ROWS = 4 (118,403 in synthesis's own count, which takes in the 8 macros), 147,384 after routing | sign-off, adaa705 |
 | static IR drop | <= 2% per rail | 1.41% on VDD (9.9 mV), 1.63% on VSS (11.4 mV), with the macros' 2.0 and 2.5 mW | sign-off, adaa705 |
 | signal layers | M1 to M7, power M8 and M9 | sign-off routing check passes; 0 router markers | sign-off, adaa705 |
 | DRC | kit deck, no class beyond a stock block's | passes on 122 of 609 windows; a second draw (`--seed 2`) passed on the layout before the ECO (1742ea3) | sign-off, adaa705 |
