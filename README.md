@@ -105,7 +105,7 @@ Noticed and left as it is:
 | doc/ | the plan (specification), interface, unit interfaces, front-end formats, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file; `ftm` is the top, `ROWS` is in `ftm_pkg` |
 | model/ | the reference model, which defines the arithmetic bit for bit |
-| tests/ | the case generator and the cases it writes |
+| tests/ | the case generator and the cases it writes; faults/ holds the planted faults of the sign-off `faults` check |
 | tb/ | the testbench, the four-state and scan benches, the macros' simulation models and a clock gate model for own runs |
 | constraints/ | one SDC per mode, `func` and `shift` |
 | flow/ | one script per layout stage, and the stage settings |
@@ -136,7 +136,9 @@ netlist.
 
 `make backend` continues to the routed block, GDS and views in
 build/ftm/flow/, and `make signoff` runs the whole sign-off and every own
-check on it. The clean run above was
+check on it, the equivalence proof of the routed netlist (`equiv-final`,
+with its damaged copy `equiv-final-bad`, about 20 minutes together) among
+them. The clean run above was
 `make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`;
 the layout is the same bit for bit at these thread counts. Each layout stage restarts from the first stage whose inputs'
 content changed. `python3 tests/gen_cases.py` regenerates the cases.
