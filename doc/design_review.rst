@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed once, before design work, against the requirements,
-by reviewers who had no part in it. Each finding below has a failing case
-that was worked through the plan, the fix now in the specification, and the
+The plan was reviewed once, before design work, against the requirements.
+Each finding below has a failing case that was worked through the plan, the fix now in the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 plusargs (tb/README.rst).
 

@@ -71,8 +71,8 @@ What is not right yet
 
 Global routing ends with 186 tracks of overflow on the edges of two slice
 columns of window registers (x about 82 and 88 um). The detailed router
-finds free tracks there and leaves no marker, so we went on to detailed
-routing against our own rule of starting it only with no overflow. The
+finds free tracks there and leaves no marker, so detailed routing went ahead
+against the project's own rule of starting it only with no overflow. The
 cause is the density of the full-height register columns. Two trials from
 the same synthesized netlist followed:
 

@@ -22,7 +22,7 @@ cells do not scale with the row units:
   cell area. The peak unit's token FIFO, the warp's patch and template and
   the parser's staging register add about 4,000 of them.
 
-We set ROWS = 4, which comes nearest the planned size. It halves the
+ROWS is set to 4, which comes nearest the planned size. It halves the
 correlator's multipliers and keeps the feature rate within the budget:
 the workload run at 4 rows gives 1,262 cycles a feature and 1,307 cycles of
 latency against 1,280 and 1,330. The design stays at about 118,000 cells,
