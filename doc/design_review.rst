@@ -147,7 +147,7 @@ design as it stood. Cases are named by their bench run or generator case
        features score low, and a model written from the same text passes
        every bit-exact test.
      - serious
-     - Our specification already samples at a pitch of 2^(search level -
+     - The specification already samples at a pitch of 2^(search level -
        patch level) (Arithmetic, Template), so the design was not changed.
        The interface specification now requires the sender to take each
        patch at the search level or a coarser one, because a finer patch

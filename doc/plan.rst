@@ -195,7 +195,7 @@ cycles and 2.90 ms. Both are within the 3 ms pose-latency budget.
 
 A slot is held from its request until its last row has been read, which is
 F + 647 cycles for a fetch latency F. Sixteen slots at 640 cycles a feature
-therefore cover F up to 16 * 640 - 647 = 9,593 cycles, and we claim 9,500
+therefore cover F up to 16 * 640 - 647 = 9,593 cycles, and the design claims 9,500
 (19,000 at 4 rows).
 
 Latency from the last window beat in to the first result beat out, for a
@@ -273,7 +273,7 @@ scan shift simulation allows for it.
 Floorplan
 ---------
 
-We size the core for 54% utilization, counted as cells and macros over the
+The core is sized for 54% utilization, counted as cells and macros over the
 core at the floorplan. The plan assumed about 8,500 um^2 of cells at 50,000
 cells. The first synthesis at ROWS = 4 gave 117,378 cells and 18,839 um^2
 with the scan flops swapped in (runs/synth-rows.rst), and the macros take
@@ -333,8 +333,8 @@ west inputs, 400 ps on west outputs and 470 ps both ways on the east edge.
 Drivers are BUFx2 LVT (BUFx4 on ``clk``), loads 4 fF on the west and south
 edges and 10 fF on the east edge. In ``shift`` the scan ports have 2.0 ns.
 
-We synthesize in LVT, with flops and clock buffers in LVT, and let timing
-repair use SLVT. SLVT may make up at most 25% of the cells, for the
+Synthesis maps to LVT, with flops and clock buffers in LVT, and timing
+repair may use SLVT. SLVT may make up at most 25% of the cells, for the
 headset's standby budget, and a script measures the share at every stage.
 No stage is planned with more than about 700 ps of logic at SS, and placed
 slack must be within about 5% of the period (-47 ps) before routing starts.
