@@ -64,8 +64,17 @@ set scan_enable_port scan_en
 # layout repaired there as well ended with 6,146 hold cells against 5,688 without. The
 # kit's delay cells fall under the pattern that bars weak cells, and are freed for hold
 # repair alone, where one takes the place of two or three buffers.
+# The repair may also keep slack in hand at ends that already meet the margin. On the
+# layout of f46436e that took 5,202 hold cells for 2,160 ends under 8 ps at the global
+# route, and most strings ended with 30 ps or more to spare on extracted wires.
+# hold_repair_options holds the options, beyond OpenROAD's, by which the layout tool's
+# repair mends only the ends that miss the margin; the tool hook sets them, and
+# OpenROAD takes none.
 set hold_margin 8
 set eco_hold_margin 3
+if {![info exists hold_repair_options]} {
+  set hold_repair_options {}
+}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE

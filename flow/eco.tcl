@@ -126,7 +126,7 @@ while {$rounds < 3 && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $li
     repair_timing -setup -setup_margin 0
   }
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
   set_dont_use $hold_delay_cells
   detailed_placement
   global_route -end_incremental

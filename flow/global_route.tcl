@@ -47,7 +47,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
