@@ -35,5 +35,11 @@ if {[dict exists $stage_checks $::env(STAGE)]} {
   check_run -allow $allowed [dict get $stage_checks $::env(STAGE)]
 }
 
+# HOLD REPAIR
+# The layout tool's hold repair keeps slack in hand at ends that already meet the margin
+# unless it is told to mend only the ends that miss it (help repair_timing:
+# -hold_missed_only). flow/backend_settings.tcl gives the reason and the figures.
+set hold_repair_options {-hold_missed_only}
+
 # STAGE
 source $::env(STAGE_SCRIPT)
