@@ -350,10 +350,13 @@ No stage is planned with more than about 700 ps of logic at SS, and placed
 slack must be within about 5% of the period (-47 ps) before routing starts.
 
 Hold is repaired after global routing, to 8 ps on estimated wires, and
-again on extracted wires in the ECO stage wherever it falls under 3 ps. The
+again on extracted wires in the ECO stage wherever it falls under 6 ps. The
 margin of 8 ps covers the 5 ps by which the detailed route read hold worse
-than the global route's estimate at adaa705. The kit's delay cells (HB1 to
-HB4) serve hold repair alone. The global route must end without overflow.
+than the global route's estimate at adaa705; the 6 ps left at the end are
+for the SoC's flat timing of the block. Both repairs mend only the ends
+that miss their margin, and keep no further slack in hand at the others.
+The kit's delay cells (HB1 to HB4) serve hold repair alone. The global
+route must end without overflow.
 
 Verification
 ------------

@@ -59,19 +59,21 @@ set scan_enable_port scan_en
 # HOLD
 # Hold is repaired after the global route to 8 ps, since the detailed route read up to
 # 5 ps less than the global route's estimate (12.0 against 7.3 ps at FF at adaa705), and
-# the ECO stage repairs what falls under 3 ps on extracted wires. The clock tree stage
-# repairs none: its estimates of the clock wires differ from the routed ones, and a
-# layout repaired there as well ended with 6,146 hold cells against 5,688 without. The
-# kit's delay cells fall under the pattern that bars weak cells, and are freed for hold
-# repair alone, where one takes the place of two or three buffers.
+# the ECO stage repairs what falls under 6 ps on extracted wires. Those 6 ps stay for the
+# SoC's flat timing of the block, which may read hold inside it a few ps worse than the
+# block's own timing (doc/integration.rst). The clock tree stage repairs none: its
+# estimates of the clock wires differ from the routed ones, and a layout repaired there
+# as well ended with 6,146 hold cells against 5,688 without. The kit's delay cells fall
+# under the pattern that bars weak cells, and are freed for hold repair alone, where one
+# takes the place of two or three buffers.
 # The repair may also keep slack in hand at ends that already meet the margin. On the
 # layout of f46436e that took 5,202 hold cells for 2,160 ends under 8 ps at the global
-# route, and most strings ended with 30 ps or more to spare on extracted wires.
+# route, and the median string ended with 38 ps of hold slack on extracted wires at FF.
 # hold_repair_options holds the options, beyond OpenROAD's, by which the layout tool's
 # repair mends only the ends that miss the margin; the tool hook sets them, and
 # OpenROAD takes none.
 set hold_margin 8
-set eco_hold_margin 3
+set eco_hold_margin 6
 if {![info exists hold_repair_options]} {
   set hold_repair_options {}
 }
