@@ -353,7 +353,9 @@ Hold is repaired after global routing, to 8 ps on estimated wires, and
 again on extracted wires in the ECO stage wherever it falls under 6 ps. The
 margin of 8 ps covers the 5 ps by which the detailed route read hold worse
 than the global route's estimate at adaa705; the 6 ps left at the end are
-for the SoC's flat timing of the block. Both repairs mend only the ends
+meant for the SoC's flat timing of the block, though the sign-off
+command's extraction reads less of them (1.0 ps at FF at 8aec38b,
+runs/closure.rst). Both repairs mend only the ends
 that miss their margin, and keep no further slack in hand at the others.
 The kit's delay cells (HB1 to HB4) serve hold repair alone. The global
 route must end without overflow.

@@ -61,7 +61,8 @@ set scan_enable_port scan_en
 # 5 ps less than the global route's estimate (12.0 against 7.3 ps at FF at adaa705), and
 # the ECO stage repairs what falls under 6 ps on extracted wires. Those 6 ps stay for the
 # SoC's flat timing of the block, which may read hold inside it a few ps worse than the
-# block's own timing (doc/integration.rst). The clock tree stage repairs none: its
+# block's own timing (doc/integration.rst). The sign-off command's extraction read
+# 1.0 ps of them at FF at 8aec38b (runs/closure.rst). The clock tree stage repairs none: its
 # estimates of the clock wires differ from the routed ones, and a layout repaired there
 # as well ended with 6,146 hold cells against 5,688 without. The kit's delay cells fall
 # under the pattern that bars weak cells, and are freed for hold repair alone, where one

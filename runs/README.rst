@@ -136,6 +136,15 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - 0 router; deck passes; 29 checks pass, rtl fails
      - 32,523 with macros (57%)
+   * - hold repair: only ends that miss, ECO to 6 ps
+     - 8aec38b
+     - ECO, final; sign-off with --record on the main figures, and electrical, corners, macros
+     - +33.5 (SS, sign-off)
+     - 0
+     - +1.0 (FF, sign-off)
+     - 0
+     - 0 router
+     - 32,325 with macros (57%)
 
 Records
 -------
@@ -159,6 +168,9 @@ Records
   the proof attempts.
 - release-1.0.rst: the whole ``make signoff`` of release 1.0 from a clean
   checkout with the release bars.
-- signoff.csv: the main figures of the closure layout, written by the
-  sign-off command's ``--record`` option in a run of their own on the layout
-  of f46436e; later runs and the release are compared with it.
+- closure.rst, section "Padding by the repair": the hold repair that mends
+  only the ends that miss, 5,896 to 2,450 hold cells.
+- signoff.csv: the main figures of the closing layout, written by the
+  sign-off command's ``--record`` option in a run of its own on the layout
+  of 8aec38b (before that, of f46436e); later runs and the release are
+  compared with it.

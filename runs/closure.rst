@@ -112,10 +112,12 @@ Chains within one clock-gate group were weighed and not taken: with leaf
 order, hops between two branches fell to 921 cells, and walking each unit's
 registers apart would add long hops across the die.
 
-What stays
-~~~~~~~~~~
+What stayed at f46436e
+~~~~~~~~~~~~~~~~~~~~~~
 
-5,896 hold cells remain, against the aim of 3,000:
+5,896 hold cells remained, against the aim of 3,000. They were read then
+as follows; the next section shows that this reading of the first class was
+wrong, and that most of the strings were padding rather than need.
 
 - 2,719 on register data, nearly all on the template hand-off from the
   warp's ``store`` to the correlator's ``shadow_*_q`` registers, one AO32
@@ -128,6 +130,82 @@ What stays
   output and wire.
 - 1,051 on scan hops between leaves, about one for each of the 1,222 leaf
   buffers, whose boundaries the chains cross.
+
+Padding by the repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The strings that stayed were longer than their paths needed. On the routed
+database of f46436e, at FF on extracted wires, the string before each
+register or SRAM pin was set against that pin's hold slack: for most of
+them the slack exceeded the string's own delay by 10 to 40 ps, so the pin
+would have met hold with the string taken out, and by an estimate from the
+delay of each string's cells about 1,600 of the 5,896 cells were needed for
+3 ps of slack. The template hand-off was the largest case: on a sampled path
+from ``u_warp.store[21][1]`` to ``u_corr.shadow_pixels_q[190]`` two HB1
+cells gave 20.7 ps, and the path ended with 34.7 ps of hold slack. The
+clock branches were not the cause: the correlator's registers were clocked
+7.4 ps after the warp's on the mean at FF (early arrivals), and the difference that the path
+saw, after the common part of the tree, was 29.7 ps including the derates.
+
+The global route's log gave the cause. Its hold repair found 2,160 ends
+under the 8 ps margin (worst -47.3 ps at FF, -49.6 at SS, 13,507 ps of
+total negative slack) and added 5,202 hold cells, 2.4 an end, where the
+average end was about 14 ps short of the margin, about one HB1 and a half. The
+layout tool's repair also keeps slack in hand at ends that already meet
+the margin; the tool has an option by which it mends only the ends that
+miss it. Reading the estimates from the extraction rules instead of the
+wire values (tried alone on the same database) changed little: 1,853 ends
+and 4,811 cells.
+
+Fix, in 1c8ac26 and 8aec38b: the option stands in the tool hook, and the
+flow passes the hook's options to both hold repairs, at the global route
+and in the ECO. With the same clock tree database (bit for bit), the global
+route's repair added 1,998 cells for the same 2,160 ends. With the ECO's
+margin at 3 ps it added 48 cells in one round (314 before), and hold at FF
+ended at 3.33 ps in the flow's own timing, against 8.30 ps before. Flat
+timing at the top can read hold inside a block a few ps worse than the
+block alone, so 8aec38b raised the ECO's margin to 6 ps: 72 cells in one
+round. The routed block of 8aec38b, built by ``make backend`` at 8 threads
+from an empty folder:
+
+=================================== ======== ======== ========
+Class                               adaa705  f46436e  8aec38b
+=================================== ======== ======== ========
+scan hop, same leaf                 42       0        0
+scan hop, same branch               2,625    109      53
+scan hop, free to gated             823      177      82
+scan hop, gated to free             1,508    189      99
+scan hop, gated to other gated      7,067    555      278
+scan hop, other                     33       21       17
+register data                       1,644    2,719    821
+SRAM input                          1,104    1,358    758
+into logic or several kinds         2,508    768      342
+all                                 17,354   5,896    2,450
+=================================== ======== ======== ========
+
+The flow's own timing of the routed block (extracted, SS and FF in one
+session) read setup at SS 24.53 ps (24.97 before) and hold 6.17 ps at FF
+and 14.64 ps at SS (8.30 and 23.45). Register inputs with less than 8 ps of
+hold slack at FF: 31 (none before). The SRAM inputs keep 758 cells for the
+model's 50 ps of hold, and the template hand-off 777.
+
+The sign-off command's own timing of the same layout (``--only`` runs with
+``--record`` and of electrical, corners and macros, each with its own out
+folder) read setup at SS +33.5 ps and hold +15.8 ps at SS, +7.0 ps at TT
+and +1.0 ps at FF. The worst hold is a scan hop,
+``u_warp.blend_top[1][14]`` to the scan input of
+``u_pred.record_tail[6]`` through one HB2, which the flow's timing reads
+at +7.5 ps: the sign-off command's extraction puts the capture leaf behind
+the predictor's clock gate 9.0 ps later and the launch leaf 2.8 ps later
+than the flow's does. So the 6 ps that the ECO keeps on the flow's timing
+are 1.0 ps on the sign-off command's, where f46436e kept 8.2 ps. An ECO
+round that reads the sign-off command's parasitics would close that gap;
+it was not tried.
+
+2,450 hold cells now remain, under the aim of 3,000. The 31 ps read on the
+hand-off at f46436e was the late capture clock against the early launch
+clock with the derates, on branches whose means lie 7 ps apart, and it did
+not need the strings that the repair had laid.
 
 Global-route overflow
 ---------------------
