@@ -5,7 +5,7 @@ Menkalinan-FTM is delivered as one flat hardened block, ``ftm``, with one
 instance in the SoC. It is built for 1.06 GHz (0.943 ns) at SS and holds
 eight SRAM macros of the kit. We wrote these notes for the SoC team that
 places it. Every figure from a run names that run. Most come from the
-release run of commit a61c899 (runs/release-1.0.rst) and from that run's
+release 1.1 run of commit 8d12771 (runs/release-1.1.rst) and from that run's
 build folder.
 
 Outline and pins
@@ -14,7 +14,7 @@ Outline and pins
 The block is a rectangle with west and east as its long edges. Its outline
 is fixed in the floorplan settings, as derived in the plan from the freeze
 synthesis at 54% utilization and 1.4:1 (north-south over west-east), and the
-die adds 2.16 um on each side. In the release run of a61c899 the die is
+die adds 2.16 um on each side. In the release 1.1 run the die is
 206.01 x 287.28 um (59,183 um^2) and the core 201.69 x 282.96 um (1.403:1).
 
 The west edge faces the pyramid fetch and carries all three of its
@@ -23,8 +23,8 @@ pin count, puts ``res_out`` between the two record queue columns on the east
 edge, and keeps the south pins in a 40 um window between the west edge and
 the record queue. Coordinates below are in um from the die's south-west
 corner. The bands are those of the floorplan log and the pin spans those of
-the LEF, both from the build of adaa705, whose pins the build of a61c899
-places identically.
+the LEF, both from the build of adaa705, whose pins the builds of a61c899
+and 8d12771 place identically.
 
 ========================== ===== ===== ======= ====================== ==================
 Interface                  Pins  Edge  Layers  Band                   Pins in the LEF
@@ -72,19 +72,27 @@ new check against the Liberty model.
 
 The SoC's registers at the other end of these paths must be clocked at the
 block's mean arrival, or the difference comes out of the budget. In the
-release run of a61c899:
+release 1.1 run:
 
 ============================================== ========= ========= =========
 Figure (func)                                  SS        TT        FF
 ============================================== ========= ========= =========
 mean clock arrival at the registers            347 ps    260 ps    211 ps
-worst of the 1,008 port registers off the mean 15.4 ps   10.3 ps   11.8 ps
-worst setup slack                              +31.2 ps  +161.2 ps +223.0 ps
-worst hold slack                               +23.4 ps  +12.4 ps  +8.2 ps
+worst of the 1,008 port registers off the mean 15.9 ps   11.0 ps   13.7 ps
+worst setup slack                              +33.5 ps  +161.0 ps +221.9 ps
+worst hold slack                               +15.8 ps  +7.0 ps   +1.0 ps
 ============================================== ========= ========= =========
 
 The sign-off holds every port register within 5% of the period (47.2 ps) of
 the mean.
+
+Hold inside the block is thin at FF. The hold repair mends only the ends
+that miss its margin, and the ECO keeps 6 ps on the flow's own extraction,
+which the sign-off command's extraction reads as +1.0 ps on the worst path,
+a scan hop (runs/closure.rst). The flat timing of a top, with the block's
+netlist and SPEF, can read hold inside a block a few ps worse than the block
+alone, so the SoC should time hold flat at FF and be ready to mend a few
+paths inside the block, or ask for a build with a larger ECO margin.
 
 Clock, reset and modes
 ----------------------
@@ -202,12 +210,12 @@ The SoC gives the block 2% of the supply on each rail (14 mV at TT's
 down to those pins is outside that share. The analysis is static, with ideal
 supplies at the M9 pins, on the workload's power plus 2.0 mW for each
 ``fakeram_256x128`` and 2.5 mW for each ``fakeram7_64x256``. In the
-release run of a61c899:
+release 1.1 run:
 
 ====== ======= ============== =====================
 Rail   Drop    Of the supply  Left of the 2% share
 ====== ======= ============== =====================
-VDD    13.4 mV 1.91%          0.09% (0.6 mV)
+VDD    13.5 mV 1.93%          0.07% (0.5 mV)
 VSS    10.7 mV 1.53%          0.47% (3.3 mV)
 ====== ======= ============== =====================
 
@@ -328,7 +336,7 @@ west to east, on every second row, and fixes them before global placement.
 The correlator's timing and routing were closed with the registers in these
 columns, so any change to the block's layout must leave them in place. The
 script writes each register's site and orientation to
-build/ftm/flow/slice_sites.txt (3,563 registers in the build of a61c899).
+build/ftm/flow/slice_sites.txt (3,563 registers in the build of 8d12771).
 
 The slice check (scripts/slice_check.tcl) reads that list and a database,
 and fails if a listed register is missing or is not on its listed site and
@@ -360,9 +368,10 @@ Known limits
   empty cells, and the sign-off takes them as black boxes by their LEF pins.
   The SoC's own DRC and LVS will also see them empty.
 - The sign-off runs the kit's DRC deck on a sample of 122 of the die's 609
-  windows per draw. On the layout of a61c899, five draws (the default and
-  seeds 1 to 4) passed and together checked 340 of the 609 windows
-  (runs/closure.rst); the other 269 are unchecked. Markers in rules that
+  windows per draw. On the layout of release 1.1, four draws (the default
+  and seeds 1 to 3) passed and together checked 312 of the 609 windows
+  (runs/closure.rst); the other 297 are unchecked. Release 1.0's layout
+  had 340 checked over five draws. Markers in rules that
   stock blocks break too (about 60,000 a draw) are not judged.
 - The kit has no antenna rules and no LVS deck. The sign-off traces the
   GDS's metal and vias to the cells' pins and extracts no device.
@@ -373,4 +382,6 @@ Known limits
   flush. The sign-off command's ``rtl`` check reads the RTL a second time
   once its first reading is settled, and that reading names arrays of three
   or more dimensions with two indices, so on the layout of a61c899 it found
-  no partner for 7,672 registers (runs/release-1.0.rst).
+  no partner for 7,672 registers (runs/release-1.0.rst). Those arrays are
+  listed under ``[[retimed]]``, and in the release 1.1 run the check passed
+  with 2,069 of its 77,047 compare points on random cycles.

@@ -145,6 +145,15 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - 0 router
      - 32,325 with macros (57%)
+   * - release-1.1: whole ``make signoff``, release bars, SIGNOFF PASS
+     - 8d12771
+     - ECO, final, sign-off
+     - +33.5 (SS, sign-off)
+     - 0
+     - +1.0 (FF, sign-off)
+     - 0
+     - 0 router; deck passes (312 of 609 windows over four draws); 30 checks pass
+     - 32,325 with macros (57%)
 
 Records
 -------
@@ -168,6 +177,8 @@ Records
   the proof attempts.
 - release-1.0.rst: the whole ``make signoff`` of release 1.0 from a clean
   checkout with the release bars.
+- release-1.1.rst: the whole ``make signoff`` of release 1.1 from a clean
+  checkout with the release bars, SIGNOFF PASS.
 - closure.rst, section "Padding by the repair": the hold repair that mends
   only the ends that miss, 5,896 to 2,450 hold cells.
 - signoff.csv: the main figures of the closing layout, written by the

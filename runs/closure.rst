@@ -288,6 +288,23 @@ default draw of adaa705 counted 130,025 of them; the narrower via stacks
 under the stitches halved that. No marker fell in a judged class, so there
 was nothing to fix. A draw takes about an hour on four cores.
 
+The hold repair of 8aec38b changed the routing, so the layout of release
+1.1 (8d12771, the same bit for bit as that of 8aec38b) was drawn again:
+
+============ ======== ============== ================ ===========
+Draw         Windows  Not drawn      Checked in all   Stock
+                      before                          markers
+============ ======== ============== ================ ===========
+default      122      122            122              62,140
+seed 1       121      82             204              60,519
+seed 2       122      65             269              63,491
+seed 3       121      43             312              60,142
+============ ======== ============== ================ ===========
+
+The default draw is that of the release 1.1 run; the seeds ran beside it on
+the build of 8aec38b. All passed with no marker in a judged class. After four draws, 312 of the 609 windows
+(51.2%) of this layout have been checked at least once.
+
 Whole run
 ---------
 
@@ -295,5 +312,33 @@ The whole ``make signoff`` of a61c899 with the release bars
 (release-1.0.rst) passed 29 checks, every own check and the four planted
 faults, and failed the ``rtl`` check on the names that its second RTL
 reading gives arrays of three or more dimensions. Those arrays are now
-listed under ``[[retimed]]`` (d2ba119), and the check alone passes on the
-same layout; a whole run with that entry is still to be made.
+listed under ``[[retimed]]`` (d2ba119). A whole run of 98b5fd9, the same
+layout with that entry, was started and stopped after 1 hour 4 minutes of
+sign-off to give the machine to the run of the hold change; the checks
+that it had finished had passed.
+
+The whole ``make signoff`` of 8d12771, with the hold change and the
+``[[retimed]]`` entry, from a clean checkout with the release bars
+(release-1.1.rst), gave SIGNOFF PASS: 30 checks passed, 4 were not
+applicable, the four planted faults were caught, the record check held 19
+figures within 2%, and every own check passed. Its layout is the same bit
+for bit as that of 8aec38b on which the figures above were read.
+
+Before and after, release 1.0 (a61c899) against release 1.1 (8d12771),
+both from their whole runs:
+
+================================== ========================= =========================
+Figure                             Release 1.0               Release 1.1
+================================== ========================= =========================
+hold cells                         5,896                     2,450
+routed cells                       134,871                   131,425
+cell area                          20,494 um^2               20,298 um^2
+worst setup, func SS               +31.2 ps                  +33.5 ps
+worst hold, SS / TT / FF           +23.4 / +12.4 / +8.2 ps   +15.8 / +7.0 / +1.0 ps
+power on the workload, TT          83.8 mW                   83.8 mW
+IR drop, VDD / VSS                 1.91% / 1.53%             1.93% / 1.53%
+clock slew at TT                   46.1 ps                   46.2 ps
+port registers off the mean, SS    15.4 ps                   15.9 ps
+sign-off verdict                   FAIL (rtl)                PASS
+================================== ========================= =========================
+

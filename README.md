@@ -11,41 +11,42 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: not signed off at release 1.0.** The whole `make signoff` of commit a61c899 with the sign-off command's `--release` bars (runs/release-1.0.rst) failed one check, `rtl`: the check's second reading of the RTL names arrays of three or more dimensions with two indices, so 7,672 registers found no partner and 328 that they feed read as different. The project's own proof (`make equiv-final`) proved the routed netlist equal to the RTL with no random part in the same run, and every other sign-off check (29) and every own check passed. With those arrays listed under `[[retimed]]` (d2ba119), the rtl check run alone on the same layout passes; no whole run has been made with it. The figures below come from that run unless the row says otherwise; the layout is the same bit for bit as that of f46436e, on which the partial runs of runs/closure.rst were made.
+**Status: signed off at release 1.1.** The whole `make signoff` of commit 8d12771 with the sign-off command's `--release` bars (runs/release-1.1.rst) gave SIGNOFF PASS (30 checks passed, 4 not applicable) with every own check passing, on a layout the same bit for bit as that of its recorded figures. Release 1.0 (a61c899) is not signed off: its whole run failed the `rtl` check alone (runs/release-1.0.rst). The figures below come from the release 1.1 run unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.943 ns | slack >= 0 | +31.2 ps worst (func, SS), +161.2 ps TT, +223.0 ps FF; shift +7.48 ns | release 1.0 |
-| hold at SS and FF | slack >= 0 | +23.4 ps at SS, +12.4 ps at TT, +8.2 ps at FF | release 1.0 |
-| feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | bench `+test=workload`, release 1.0 |
-| latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | bench `+test=workload`, release 1.0 |
-| die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2, core 201.69 x 282.96 um (1.403:1), west and east long | release 1.0 |
-| starting utilization | 54% | 53.9% at the floorplan, 55.8% after placement | own floorplan check, release 1.0 |
-| size | 118,395 standard cells planned (freeze synthesis), 150,000 at most | 118,395 synthesized (118,403 in synthesis's count with the 8 macros), 134,871 routed, of which 5,896 hold cells | release 1.0 |
-| SLVT share | <= 25% of cells | 4.3% at the final stage | own check, release 1.0 |
-| static IR drop | <= 2% per rail | 1.91% on VDD (13.4 mV), 1.53% on VSS (10.7 mV), with the macros' 2.0 and 2.5 mW | release 1.0 |
-| signal layers | M1 to M7, power M8 and M9 | routing check passes; global route without overflow, 0 router markers | release 1.0 |
-| DRC | kit deck, no class beyond a stock block's | passes on 340 of 609 windows over five draws, no marker in a judged class | release 1.0 and own draws |
-| clock slew at TT | <= 60 ps | 46.1 ps, 0 of 25,078 pins over | release 1.0 |
-| clock skew at port registers | within 5% of the period of the mean | 15.4 ps worst (SS) | release 1.0 |
-| line and branch coverage | >= 90% | 99.5% and 97.0% | release 1.0 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, six survivors (runs/mutants.rst) | release 1.0 |
-| power on the workload | | 83.8 mW at TT, macros included | release 1.0 |
-| hand-off models against the routed block | within 5 ps at every port | within 3.7 ps at every port, SS and FF, func and shift | own check, release 1.0 |
+| setup at SS, 0.943 ns | slack >= 0 | +33.5 ps worst (func, SS), +161.0 ps TT, +221.9 ps FF; shift +7.49 ns | release 1.1 |
+| hold at SS and FF | slack >= 0 | +15.8 ps at SS, +7.0 ps at TT, +1.0 ps at FF | release 1.1 |
+| feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | bench `+test=workload`, release 1.1 |
+| latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | bench `+test=workload`, release 1.1 |
+| die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2, core 201.69 x 282.96 um (1.403:1), west and east long | release 1.1 |
+| starting utilization | 54% | 53.9% at the floorplan, 55.8% after placement | own floorplan check, release 1.1 |
+| size | 118,395 standard cells planned (freeze synthesis), 150,000 at most | 118,395 synthesized (118,403 in synthesis's count with the 8 macros), 131,425 routed, of which 2,450 hold cells | release 1.1 |
+| SLVT share | <= 25% of cells | 4.5% at the final stage | own check, release 1.1 |
+| static IR drop | <= 2% per rail | 1.93% on VDD (13.5 mV), 1.53% on VSS (10.7 mV), with the macros' 2.0 and 2.5 mW | release 1.1 |
+| signal layers | M1 to M7, power M8 and M9 | routing check passes; global route without overflow, 0 router markers | release 1.1 |
+| DRC | kit deck, no class beyond a stock block's | passes on every draw: 312 of 609 windows over the default draw and seeds 1 to 3 of this layout; no marker in a judged class | release 1.1 and own draws |
+| clock slew at TT | <= 60 ps | 46.2 ps, 0 of 25,078 pins over | release 1.1 |
+| clock skew at port registers | within 5% of the period of the mean | 15.9 ps worst (SS) | release 1.1 |
+| line and branch coverage | >= 90% | 99.5% and 97.0% | release 1.1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, six survivors (runs/mutants.rst) | release 1.1 |
+| power on the workload | | 83.8 mW at TT, macros included | release 1.1 |
+| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps at every port, SS and FF, func and shift | own check, release 1.1 |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
 macros. The sign-off command runs the DRC deck on a sample of the die's
 windows, so DRC is shown for the sampled windows only.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a61c899, tagged `v1.0`, and it is not signed off:
-its whole run failed the `rtl` check as the status above says, and passed
-the other 29 checks and every own check (runs/release-1.0.rst). `make
+Release 1.1 is commit 8d12771, tagged `v1.1`: its whole run gave SIGNOFF PASS with the release bars and every own check passed (runs/release-1.1.rst). `make
 views` builds the hand-off views into build/ftm/flow/views/ from the final
 database of the same build; doc/integration.rst says what each holds and
-leaves out.
+leaves out. Against release 1.0 (commit a61c899, tag `v1.0`, not signed
+off) it changes the sign-off configuration's `[[retimed]]` list and the
+hold repair (runs/closure.rst); RTL, constraints, floorplan and clock tree
+are the same.
 
 | View | File |
 |---|---|
@@ -78,17 +79,17 @@ Closed:
   script with its checkpoint, and an ECO stage on the routed database;
 - the outline, fixed at 206.01 x 287.28 um in the floorplan settings and
   held by the floorplan check (runs/closure.rst);
-- hold cells from 17,354 to 5,896, mostly by stitching the chains
-  again leaf by leaf after the clock tree (runs/closure.rst);
+- hold cells from 17,354 (adaa705) to 5,896 by stitching the chains again
+  leaf by leaf after the clock tree, and to 2,450 by a hold repair that
+  mends only the ends that miss its margin (runs/closure.rst);
 - a global route without overflow, which the stage now requires
   (runs/closure.rst);
 - the hand-off views for the SoC team and the model check of every timing
   model against the routed block (doc/integration.rst);
 - `make signoff` from a clean checkout in one piece with the release bars:
   synthesis, layout, GDS, views, the whole sign-off with the planted
-  faults, and every own check (2 hours 51 minutes at a61c899,
-  runs/release-1.0.rst; the last whole run with SIGNOFF PASS is that of
-  adaa705, runs/signoff-clean.rst);
+  faults, and every own check (2 hours 46 minutes at 8d12771, runs/release-1.1.rst),
+  with SIGNOFF PASS;
 - the project's own checks, each also seen to fail on a damaged input: the
   four-state check, the SLVT share, the floorplan and scan check, the slice
   check, the scan flush of all eight chains, the clock report, the model
@@ -97,34 +98,42 @@ Closed:
 
 Open:
 
-- the sign-off `rtl` check, failed in the release run of a61c899 on the
-  naming of its second RTL reading (runs/release-1.0.rst). The twelve
-  arrays that it names wrongly are now listed under `[[retimed]]`
-  (d2ba119), and the check run alone on the same layout passes; a whole
-  run with the release bars at the current commit has not been made, so
-  the block is not signed off. signoff/pending is empty, since no check is
-  known to fail at the current commit.
+- Nothing that the specification or the sign-off asks for is open;
+  signoff/pending does not exist. What the project itself still wants is
+  listed below.
 
 Noticed and left as it is:
 
-- 5,896 hold cells remain against an aim of 3,000: 2,719 on the
+- Hold at FF is +1.0 ps in the sign-off command's timing, against +8.2 ps
+  at release 1.0. The ECO repairs to 6 ps on the flow's own extraction,
+  which reads the worst path 6.5 ps better than the sign-off command's
+  (runs/closure.rst). Flat timing at the SoC can read hold inside a block a
+  few ps worse than the block alone, so the SoC may have to mend a few
+  paths; an ECO round on the sign-off command's parasitics would give the
+  margin back and was not tried.
+- 2,450 hold cells remain: 821 on register data (777 of them on the
   template hand-off from the warp's store to the correlator's shadow
-  registers, across two gated clock branches; 1,358 at SRAM inputs, whose
-  model asks for 50 ps of hold; 1,051 on scan hops between clock leaves
+  registers), 758 at SRAM inputs, whose model asks for 50 ps of hold, 529
+  on scan hops between clock leaves, and 342 into logic
   (runs/closure.rst).
 - Mutants stand at 26 of 30 and 18 of 20. The six survivors (9, 14, 16 and
   22 over all modules, 91 and 97 in control logic) cannot move an output,
   by the reasoning in runs/mutants.rst, but neither a bench case nor the
   equivalence checker settles them, so they stay a weakness.
-- The DRC deck has run on 340 of the die's 609 windows of this layout
-  over five draws; the other 269 are unchecked (runs/closure.rst).
+- The DRC deck has run on 312 of the die's 609 windows of the release 1.1
+  layout over four draws (340 of the release 1.0 layout over five); the
+  other 297 windows of this layout are unchecked (runs/closure.rst).
+- The drop on VDD is 1.93% of the 2% share; a third via column under the
+  M7 stitches, or wide stacks outside the correlator, would buy margin
+  back; neither was tried.
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells
   and the sign-off command checks them by their LEF pins. Their timing is
   typical-only, derated by 10%.
 - The sign-off `rtl` check rests part of its compare points on random
-  cycles rather than a full proof. The project's own proof (`make
-  equiv-final`) proves the routed netlist equal to the RTL, with `scan_en`
-  held at 0 and the SRAMs compared at their pins.
+  cycles rather than a full proof, the twelve arrays of `[[retimed]]` among
+  them. The project's own proof (`make equiv-final`) proves the routed
+  netlist equal to the RTL, with `scan_en` held at 0 and the SRAMs compared
+  at their pins.
 - The block cannot tell a window for a request sent before a reset from
   one sent after it; the interface specification puts that duty on the
   fetch unit.
@@ -177,8 +186,8 @@ netlist.
 build/ftm/flow/, and `make signoff` runs the whole sign-off and every own
 check on it, the equivalence proof of the routed netlist (`equiv-final`,
 with its damaged copy `equiv-final-bad`, about 20 minutes together) among
-them. The release run above was
-`make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`;
+them. The release 1.1 run above was
+`make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`;
 the layout is the same bit for bit at these thread counts. A release
 compares its figures with runs/signoff.csv, which a run of its own writes
 with `--record` after any change that moves them. Each layout stage restarts from the first stage whose inputs'
