@@ -256,8 +256,8 @@ shift  10 ns     scan shift at 100 MHz; ``scan_en`` left free, so
 The rotation unit, predictor, warp, correlator and normalizer each sit
 behind an ICGx1 clock gate in ``ftm_clock_gate``, with the test enable on
 ``scan_en``. A gate is open while its unit has work and while the unit is in
-reset, since a synchronous reset needs clock edges. The parser, queue,
-window buffer, peak unit and formatter run on the free clock.
+reset, since a synchronous reset needs clock edges. Register groups and the
+SRAMs have gates of their own, as the next section describes.
 
 ``rst_n`` is registered at the south edge and once more for each unit, so
 the block enters and leaves reset two edges after ``rst_n`` changes. The
@@ -274,6 +274,129 @@ and each chain runs north through the west half of its stripe and back south
 through the east half. The flow lists every chain in order in
 ``scan_chains.txt``. ASAP7's SDFH has only an inverted output, so every hop
 inverts, and the scan shift simulation allows for it.
+
+Clock gating
+------------
+
+Power on the workload at TT was 83.8 mW at release 1.1. Of that, 18.0 mW is
+the fixed figure that the specification gives the SRAMs for analysis (2.0 mW
+for each 256x128 and 2.5 mW for each 64x256), and the rest is cell power.
+Two parts of the cell power are spent on clock edges that do nothing:
+
+- Each SRAM's timing view charges 1.345 pJ on every clock edge, whether or
+  not ``ce_in`` is high, which is 2.85 mW a macro and 22.8 mW for the eight.
+  The enables already rise only on cycles that read or write, so lowering
+  them further saves nothing. The SRAM clock itself must stop.
+- A register that takes the clock while it holds draws about 1.2 uW at TT,
+  almost all of it in its clock pin. The parser, queue, window buffer, peak
+  unit and formatter run on the free clock, and inside an awake unit most
+  registers hold between loads.
+
+The five unit gates stay as they are. The rotation unit's banks, 7,400 of
+its 9,552 registers, sit behind its unit gate, which is closed in all but a
+few percent of the workload's cycles, so they draw 0.2 mW together and get
+no gate of their own.
+
+Each new gate is an ``ftm_clock_gate`` in front of one register group, with
+the test enable on ``scan_en``. The register keeps its own load enable, so a
+gate that opens more often than needed changes nothing but power.
+
+========================= ============================ ======= ==================================================
+Gate                      Registers                    Bits    Enable
+========================= ============================ ======= ==================================================
+``u_macro_gate`` (8)      SRAM clock pin               --      ``ce``, the access enable of the wrapper
+``u_read_gate`` (8)       SRAM read data register      128/256 ``read_d``, a read in the cycle before
+``u_rx.u_staging_gate``   record staging               896     ``head_valid & (start_record | state == PARSE_RECORD)``
+``u_rx.u_head_gate``      ``rec_in`` port register     129     ``head_free & (skid_valid | rec_in_tvalid)``
+``u_rx.u_skid_gate``      ``rec_in`` skid register     129     ``rec_in_tready & rec_in_tvalid``
+``u_winbuf.u_head_gate``  ``win_in`` port register     261     ``head_free & (skid_valid | win_in_tvalid)``
+``u_winbuf.u_skid_gate``  ``win_in`` skid register     261     ``win_in_tready & win_in_tvalid``
+``u_corr.u_shadow_gate``  shadow template and token    810     ``shadow_load``
+``u_corr.u_template_gate`` active template, e and A    610     ``start_sweep``
+``u_corr.u_window_gate``  working window rows          2,048   ``fill_arrive | line_change | rotate_left | rotate_right``
+``u_corr.u_stage_gate``   staged window row            256     ``arrive_q``
+``u_peak.u_token_gate``   token FIFO                   784     ``emit | tok_valid``
+``u_peak.g_line`` (25)    one entry of the line        16      ``sc_valid & sc_dx == k``
+``u_tx.g_entry`` (2)      one result FIFO entry        256     ``res_valid & write_ptr == k``
+========================= ============================ ======= ==================================================
+
+The bit counts are those of the synthesized netlist. About 23,700 of the
+25,078 registers then sit behind a gate, against 18,792 at release 1.1.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The figures below come from the workload at TT on the release 1.1 layout,
+by instance, and from the share of cycles in which each gate was open in the
+same workload on a trial layout of this RTL. A gate saves about its
+registers' power times the share of cycles in which it is shut, since the
+clock pin's energy dominates a register that holds.
+
+============================= ============ ================ ============== ===============
+Group                         Registers    Power at 1.1     Gate open      Saving
+============================= ============ ================ ============== ===============
+SRAM clocks (8)               --           22.8 mW          0.1 to 2.5%    22.6 mW
+SRAM read data (8)            1,517        1.86 mW          0.1 to 1.3%    1.84 mW
+record staging                896          1.11 mW          1.4%           1.09 mW
+``rec_in`` head and skid      258          0.32 mW          48% and 0.6%   0.24 mW
+``win_in`` head and skid      522          0.70 mW          2.3%           0.68 mW
+shadow template               810          0.91 mW          0.07%          0.91 mW
+active template               610          0.68 mW          0.07%          0.68 mW
+window rows                   2,048        3.40 mW          46%            1.2 mW
+staged row                    256          0.29 mW          2.3%           0.28 mW
+token FIFO                    784          1.04 mW          0.15%          1.04 mW
+line entries (25)             400          0.49 mW          1.8%           0.48 mW
+result FIFO entries (2)       512          0.66 mW          0.04%          0.66 mW
+registers in all              8,613        11.5 mW                         9.1 mW
+============================= ============ ================ ============== ===============
+
+The window rows shift or turn in about half of the cycles, so their gate
+saves only the clock pins of the other half (2,048 registers at about
+1.1 uW). Behind the shut gates, the tree's buffers stop too. At release 1.1
+the tree drew 9.9 mW for 25,078 clock pins, and the new gates shut about a
+third of the pins that were clocked in most cycles, so about 3 to 4 mW more
+is expected there. The expected total is 83.8 - 22.6 - 9.1 - 3.5 = 48.6 mW,
+against the goal of 71.0 mW. The 18.0 mW that the specification gives the
+SRAMs stays, and so does most of the logic's 12.9 mW, whose inputs move
+whether or not a register behind them loads.
+
+Where the gates sit
+~~~~~~~~~~~~~~~~~~~
+
+A gate inside a unit takes the unit's clock, so the correlator's four gates
+stand behind ``u_corr_gate``. The placer puts each gate among its registers
+and the tree builder builds a branch behind it, balanced against the free
+branches. Each SRAM's gate drives only the SRAM's clock pin. Its ICGx1 is
+made an ICGx4 after placement and set beside the clock pin, outside the
+halo, and its clock input is taken from the free clock two levels above the
+nearest leaf buffer, so that the SRAM is clocked at about the arrival of the
+registers around it (the gate's own delay is about that of two tree
+levels). SRAMs never hang on a branch behind a unit gate, which stops while
+the unit is idle.
+
+Hazards
+~~~~~~~
+
+- Synchronous reset. None of the new groups has a reset, since they are
+  datapath registers. The unit gates keep their unit's reset in the enable.
+  The gating check finds every register with a synchronous reset behind a
+  gate, and fails unless that gate's enable depends on the unit's reset
+  register.
+- Enable timing. Each gate's enable has a setup and a hold check against the
+  clock at the gate, which arrives earlier than at the registers behind it.
+  They are timed at SS, TT and FF like any register input, and the final
+  stage reports the worst of them and fails on an enable pin without a
+  check.
+- Shift. Every gate is open while ``scan_en`` is high. The chains are
+  stitched again after the tree, and the scan flush shifts all eight.
+- Locking shut. No enable may depend on a register behind its own gate,
+  since a gate that closes would then stay closed. The gating check traces
+  each enable back to registers and fails on one clocked through the same
+  gate.
+- SRAM read data. Only the wrapper's read register reads an SRAM's output,
+  on the cycle after a read. Nothing downstream reads the SRAM's output
+  directly or expects it to stay after an idle cycle, so a stopped SRAM
+  clock changes no data.
 
 Floorplan
 ---------
