@@ -59,10 +59,12 @@ set scan_enable_port scan_en
 # HOLD
 # Hold is repaired after the global route to 8 ps, since the detailed route read up to
 # 5 ps less than the global route's estimate (12.0 against 7.3 ps at FF at adaa705), and
-# the ECO stage repairs what falls under 6 ps on extracted wires. Those 6 ps stay for the
-# SoC's flat timing of the block, which may read hold inside it a few ps worse than the
-# block's own timing (doc/integration.rst). The sign-off command's extraction read
-# 1.0 ps of them at FF at 8aec38b (runs/closure.rst). The clock tree stage repairs none: its
+# the ECO stage repairs what falls under 8 ps on wires that OpenROAD extracts as the
+# sign-off command does (flow/extract.tcl). Of those 8 ps, about 2 go to the port budgets,
+# which count from a register near the mean clock arrival that each timing session picks
+# for itself (win_in_tdata[236] read 6.1 ps in the flow and 4.2 ps in sign-off on one
+# layout), and the rest stay for the SoC's flat timing of the block, which may read hold
+# inside it a few ps worse than the block's own timing. The clock tree stage repairs none: its
 # estimates of the clock wires differ from the routed ones, and a layout repaired there
 # as well ended with 6,146 hold cells against 5,688 without. The kit's delay cells fall
 # under the pattern that bars weak cells, and are freed for hold repair alone, where one
@@ -74,7 +76,7 @@ set scan_enable_port scan_en
 # repair mends only the ends that miss the margin; the tool hook sets them, and
 # OpenROAD takes none.
 set hold_margin 8
-set eco_hold_margin 6
+set eco_hold_margin 8
 if {![info exists hold_repair_options]} {
   set hold_repair_options {}
 }

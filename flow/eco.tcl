@@ -93,8 +93,17 @@ foreach {leaf pins} $shared_leaves {
 # and the router reroutes the nets whose pins moved. Hold is repaired in every round that
 # reopens the database, since a move or a repair of slew can take hold from a path that
 # met it. A round that leaves misses is followed by another, up to three.
+# The wires are extracted by OpenROAD from the round's DEF, as sign-off extracts them. The
+# layout tool's own extraction gives long clock trunks less delay: on the release 1.1
+# layout it clocked the predictor's gated leaves 9 ps early and read hold at FF as 6.17 ps
+# where sign-off read 1.0 ps.
 proc measure {} {
-  extract_parasitics -ext_model_file $::rc_rules -for_timing
+  set ::env(EXTRACT_DEF) $::results_dir/eco_round.def
+  set ::env(EXTRACT_SPEF) $::results_dir/eco_round.spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -threads $::env(THREADS) -no_splash -exit $::project_dir/flow/extract.tcl \
+    > $::results_dir/eco_extract.log 2>@1
+  read_spef $::env(EXTRACT_SPEF)
   set setup [worst_slack -max -scene ss]
   set hold [expr {min([worst_slack -min -scene ff], [worst_slack -min -scene ss])}]
   with_output_to_variable limits_text {report_check_types -max_slew -max_capacitance -violators -scenes ss}

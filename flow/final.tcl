@@ -19,18 +19,19 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # DATABASE AND NETLIST
-# Written ahead of extraction, which drops the router's patches from the database.
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $view_remove_cells $results_dir/final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so the two corners' files hold the same
-# values. Both are written to keep the hand-off names the same for every kit.
-extract_parasitics -ext_model_file $rc_rules
-foreach corner {ss ff} {
-  write_spef $results_dir/final_$corner.spef
-}
+# OpenROAD extracts the wires from the DEF, as in the ECO and in sign-off. The kit has one
+# set of extraction rules, so the two corners' files hold the same values. Both are
+# written to keep the hand-off names the same for every kit.
+set ::env(EXTRACT_DEF) $results_dir/final.def
+set ::env(EXTRACT_SPEF) $results_dir/final_ff.spef
+exec openroad -threads $::env(THREADS) -no_splash -exit $project_dir/flow/extract.tcl \
+  > $results_dir/final_extract.log 2>@1
+file copy -force $results_dir/final_ff.spef $results_dir/final_ss.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $results_dir/final_$corner.spef
 }
