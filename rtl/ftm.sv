@@ -142,6 +142,7 @@ module ftm (
   ftm_rx u_rx (
     .clk           (clk),
     .rst           (rx_rst_q),
+    .scan_en       (scan_en),
     .rec_in_tdata  (rec_in_tdata),
     .rec_in_tvalid (rec_in_tvalid),
     .rec_in_tlast  (rec_in_tlast),
@@ -346,6 +347,7 @@ module ftm (
   ftm_corr u_corr (
     .clk           (corr_clk),
     .rst           (corr_rst_q),
+    .scan_en       (scan_en),
     .wake          (corr_wake),
     .tmpl_valid    (tmpl_valid),
     .tmpl_ready    (tmpl_ready),
@@ -424,6 +426,7 @@ module ftm (
   ftm_peak u_peak (
     .clk        (clk),
     .rst        (peak_rst_q),
+    .scan_en    (scan_en),
     .tok_valid  (tok_valid),
     .tok_word   (tok_word),
     .tok_status (tok_status),
@@ -443,6 +446,7 @@ module ftm (
   ftm_tx u_tx (
     .clk            (clk),
     .rst            (tx_rst_q),
+    .scan_en        (scan_en),
     .res_room       (res_room),
     .res_reserve    (res_reserve),
     .res_valid      (res_valid),

@@ -4,6 +4,7 @@ module ftm_corr
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   output logic               wake,
 
   // TEMPLATE FROM THE WARP
@@ -98,7 +99,16 @@ module ftm_corr
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic shadow_clk;
+
+  ftm_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (shadow_load),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (shadow_load) begin
       shadow_pixels_q <= tmpl_pixels;
       shadow_e_q <= tmpl_e;
@@ -260,7 +270,16 @@ module ftm_corr
   logic [5:0]        act_e_q;
   logic [27:0]       act_a_q;
 
-  always_ff @(posedge clk) begin
+  logic template_clk;
+
+  ftm_clock_gate u_template_gate (
+    .clk       (clk),
+    .enable    (start_sweep),
+    .scan_en   (scan_en),
+    .gated_clk (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
     if (start_sweep) begin
       for (int r = 0; r < 8; r++) begin
         for (int k = 0; k < 8; k++) begin
@@ -285,7 +304,16 @@ module ftm_corr
   logic [255:0] win_row_q [8];
   logic [255:0] stage_row_q;
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  ftm_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (fill_arrive | line_change | rotate_left | rotate_right),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (fill_arrive | line_change) begin
       for (int r = 0; r < 7; r++) begin
         win_row_q[r] <= win_row_q[r+1];
@@ -304,7 +332,16 @@ module ftm_corr
 
   // A row that enters at the end of an even line is turned by 24 pixels, because the working rows
   // stand at dx = 24 there. Rows that enter at dx = 0 are stored as read.
-  always_ff @(posedge clk) begin
+  logic stage_clk;
+
+  ftm_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (arrive_q),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (arrive_q) begin
       stage_row_q <= turn_arrival ? {rd_data[191:0], rd_data[255:192]} : rd_data;
     end

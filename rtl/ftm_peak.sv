@@ -4,6 +4,7 @@ module ftm_peak
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // TOKENS FROM THE CORRELATOR
   input  logic               tok_valid,
@@ -88,7 +89,16 @@ module ftm_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic token_clk;
+
+  ftm_clock_gate u_token_gate (
+    .clk       (clk),
+    .enable    (emit | tok_valid),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     for (int k = 0; k < 3; k++) begin
       if (emit) begin
         tok_q[k] <= tok_q[k+1];
@@ -180,8 +190,31 @@ module ftm_peak
     down_q <= down_d;
     if (sc_valid) begin
       prev_score_q <= sc_score;
-      line_q[sc_dx] <= sc_score;
     end
+  end
+
+  // Each entry of the line takes one score in OFFSETS, so each has a gate of its own
+  for (genvar k = 0; k < OFFSETS; k++) begin : g_line
+    logic signed [15:0] score;
+    logic               entry_load;
+    logic               entry_clk;
+
+    assign entry_load = sc_valid & (sc_dx == 5'(k));
+
+    ftm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        score <= sc_score;
+      end
+    end
+
+    assign line_q[k] = score;
   end
 
   // SNAPSHOT AT THE END OF A SWEEP

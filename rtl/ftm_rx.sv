@@ -4,6 +4,7 @@ module ftm_rx
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // PACKET STREAM
   input  logic [127:0]  rec_in_tdata,
@@ -73,9 +74,18 @@ module ftm_rx
     end
   end
 
-  // The head loads the port whenever it is free, valid or not, so that
-  // tvalid stays out of the data enables.
-  always_ff @(posedge clk) begin
+  logic head_clk;
+
+  // The head's data enables leave tvalid out, to keep the port path short. Its clock
+  // gate takes tvalid, so the head holds while the port is idle.
+  ftm_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_free & (skid_valid | rec_in_tvalid)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_free & skid_valid) begin
       head_data <= skid_data;
       head_last <= skid_last;
@@ -85,7 +95,16 @@ module ftm_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  ftm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (rec_in_tready & rec_in_tvalid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (rec_in_tready) begin
       skid_data <= rec_in_tdata;
       skid_last <= rec_in_tlast;
@@ -238,7 +257,16 @@ module ftm_rx
   // enables do not wait for the hold decision.
   logic [127:0] staging [7];
 
-  always_ff @(posedge clk) begin
+  logic staging_clk;
+
+  ftm_clock_gate u_staging_gate (
+    .clk       (clk),
+    .enable    (head_valid & (start_record | (state == PARSE_RECORD))),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (head_valid & start_record) begin
       staging[0] <= {parity, head_data[126:0]};
     end

@@ -12,12 +12,25 @@ module ftm_sram_256x128 (
   logic         macro_ce;
   logic [127:0] macro_rdata;
   logic         read_d;
+  logic         macro_clk;
+  logic         read_clk;
 
   // Enables stay low in shift so scan patterns cannot disturb the array
   assign macro_ce = ce & ~scan_en;
 
+  // MACRO CLOCK
+  // The macro's timing view charges its energy on every clock edge whatever ce_in is,
+  // so the clock stops on cycles without an access. In shift the gate is open and
+  // ce_in is low.
+  ftm_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (we),
     .addr_in (addr),
@@ -30,7 +43,14 @@ module ftm_sram_256x128 (
     read_d <= macro_ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
+  ftm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_d),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_d) begin
       rdata <= macro_rdata;
     end

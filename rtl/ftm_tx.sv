@@ -4,6 +4,7 @@ module ftm_tx
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // CREDITS
   output logic         res_room,
@@ -57,10 +58,27 @@ module ftm_tx
   assign load_beat = out_free & fifo_nonempty;
   assign pop = load_beat & second_beat;
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      fifo[write_ptr] <= res_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [255:0] data;
+    logic         entry_load;
+    logic         entry_clk;
+
+    assign entry_load = res_valid & (write_ptr == 1'(k));
+
+    ftm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        data <= res_data;
+      end
     end
+
+    assign fifo[k] = data;
   end
 
   always_ff @(posedge clk) begin
