@@ -18,7 +18,7 @@ all: flow
 include tools/tools.mk
 include backend.mk
 
-.PHONY: all synth flow ci ci-list cases early check-floorplan check-floorplan-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
+.PHONY: all synth flow ci ci-list cases early check-floorplan check-floorplan-bad gate-check gate-check-bad gate-bench gate-bench-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -100,6 +100,24 @@ cases:
 	  echo "the generator stopped the inverted template scale, as it should"; \
 	fi
 
+# The bench's runs with the clock gate checks bound into the RTL, in the four-state
+# simulator. The sign-off command's bench may not reach inside the design, so these checks
+# run here; its coverage and mutants see them as an extra bench. The bad-input run breaks
+# the shadow template gate's enable in a copy of the RTL, and must fail.
+gate-bench:
+	SIMULATE="$(SIMULATE)" GATE_BENCH_DIR=$(BUILD)/gate_bench sh scripts/gate_bench.sh
+
+gate-bench-bad:
+	rm -rf $(BUILD)/gate_bench_bad && mkdir -p $(BUILD)/gate_bench_bad/rtl
+	cp rtl/*.sv $(BUILD)/gate_bench_bad/rtl/
+	patch -d $(BUILD)/gate_bench_bad -p1 < tests/gating/shadow_gate_shut.patch
+	if SIMULATE="$(SIMULATE)" GATE_BENCH_DIR=$(BUILD)/gate_bench_bad GATE_BENCH_RTL=$(BUILD)/gate_bench_bad \
+	  GATE_BENCH_RUNS=+test=directed sh scripts/gate_bench.sh; then \
+	  echo "gate_bench passed a shadow gate that stays shut"; exit 1; \
+	else \
+	  echo "gate_bench failed the shut shadow gate, as it should"; \
+	fi
+
 # No control output of the RTL may be unknown after reset; the script also runs a copy with
 # one reset missing, which must fail.
 xcheck:
@@ -116,6 +134,28 @@ check-floorplan-bad: $(FLOW_DIR)/detail_place.odb
 	else \
 	  echo "check_floorplan failed the damaged layout, as it should"; \
 	fi
+
+# Every clock gate's enable must be able to open it again once it is shut, and a gate in
+# front of registers with a synchronous reset must take the unit's reset. CI checks the
+# placed database, make signoff the final one.
+GATE_STAGE ?= detail_place
+
+gate-check: $(FLOW_DIR)/$(GATE_STAGE).odb
+	GATE_STAGE=$(GATE_STAGE) RESULTS=$(FLOW_DIR) THREADS=$(THREADS) $(RUN_SCRIPT) scripts/gate_check.tcl \
+	  > $(BUILD)/gate_check.log 2>&1 || (grep -E "FAIL|Error" $(BUILD)/gate_check.log; exit 1)
+	tail -1 $(BUILD)/gate_check.log
+
+# The same check on two damaged copies: a gate whose enable comes only from a register behind
+# it, and the rotation unit's gate with its reset cut off. It passes only if both fail.
+gate-check-bad: $(FLOW_DIR)/$(GATE_STAGE).odb
+	for damage in 1 2; do \
+	  if GATE_STAGE=$(GATE_STAGE) DAMAGE=$$damage RESULTS=$(FLOW_DIR) THREADS=$(THREADS) \
+	    $(RUN_SCRIPT) scripts/gate_check.tcl > $(BUILD)/gate_check_bad$$damage.log 2>&1; then \
+	    echo "gate_check passed damaged copy $$damage"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BUILD)/gate_check_bad$$damage.log; \
+	done
+	echo "gate_check failed both damaged copies, as it should"
 
 early: $(FLOW_DIR)/detail_place.def
 	signoff run signoff/ftm.toml --early $(FLOW_DIR)/detail_place.def
@@ -143,20 +183,20 @@ SIGNOFF_JOBS ?= 3
 # After an intended change of the figures, SIGNOFF_FLAGS=--record rewrites runs/signoff.csv,
 # against which every other run is held to 2%.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = xcheck vt-share vt-share-bad check-floorplan check-floorplan-bad clock-report \
+OWN_CHECKS = xcheck gate-bench gate-bench-bad vt-share vt-share-bad check-floorplan check-floorplan-bad gate-check gate-check-bad clock-report \
   slice-check slice-check-bad scan-flush scan-flush-bad model-check model-check-bad \
-  equiv-final equiv-final-bad
+  gate-timing-bad equiv-final equiv-final-bad
 
 signoff: backend
 	failed=""; \
 	signoff run signoff/ftm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check VT_STAGES="$(STAGES) $(BACKEND_STAGES)" || failed="$$failed $$check"; \
+	  $(MAKE) $$check VT_STAGES="$(STAGES) $(BACKEND_STAGES)" GATE_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CI
-CI_CHECKS = signoff-design signoff-function cases xcheck flow check-floorplan check-floorplan-bad vt-share vt-share-bad early equiv
+CI_CHECKS = signoff-design signoff-function cases xcheck gate-bench gate-bench-bad flow check-floorplan check-floorplan-bad gate-check gate-check-bad vt-share vt-share-bad early equiv
 
 ci: $(CI_CHECKS)
 

@@ -5,7 +5,7 @@ VIEW_DIR = $(FLOW_DIR)/views
 BACKEND_STAGES = cts global_route detail_route eco final
 
 .PHONY: backend route gds views routed-picture clock-report slice-check slice-check-bad scan-flush scan-flush-bad \
-  model-check model-check-bad
+  model-check model-check-bad gate-timing-bad
 
 # LAYOUT AFTER PLACEMENT
 $(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/detail_place.odb $(SDC_FUNC)
@@ -138,6 +138,16 @@ model-check-bad: $(MODEL_CHECK_DIR)/block_func_ss.txt $(VIEW_DIR)/ftm.lef $(VIEW
 	grep -q "^model-check: win_req_valid (model): missing" $(MODEL_CHECK_DIR)/model_func_ss_damaged.log
 	grep -q "^model-check: res_out_tlast output late" $(MODEL_CHECK_DIR)/model_func_ss_damaged.log
 	@echo "model_check failed the dropped pin and the slowed arc, as it should"
+
+# The final stage stops on a clock gate enable without a timing check. This runs the same
+# check on the final database with the timing of one enable cut, and passes only if it fails.
+gate-timing-bad: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_ss.spef $(FLOW_DIR)/final_ff.spef
+	if RESULTS=$(FLOW_DIR) THREADS=$(BACKEND_THREADS) $(RUN_SCRIPT) scripts/gate_timing_bad.tcl \
+	  > $(FLOW_DIR)/gate_timing_bad.log 2>&1; then \
+	  echo "the gate enable check passed an untimed enable"; exit 1; \
+	fi
+	grep "^gate_timing: clock gate enables without a timing check: u_corr.u_shadow_gate" $(FLOW_DIR)/gate_timing_bad.log
+	@echo "the gate enable check failed the untimed enable, as it should"
 
 # CHECKS ON THE ROUTED LAYOUT
 $(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_%.spef scripts/clock_report.tcl $(SDC_FUNC)

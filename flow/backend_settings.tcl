@@ -51,6 +51,11 @@ set clock_max_slew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set macro_master_pattern fakeram*
+set macro_gate_master ICGx4_ASAP7_75t_L
+# The SRAM model asks for 50 ps of hold at every input, so its gate aims a little ahead of
+# the registers: at release 1.1, clocked with them, the SRAM inputs took 758 hold cells.
+set macro_gate_radius 40
+set macro_clock_advance 20
 
 # REPAIR
 set cts_setup_margin 10
@@ -107,6 +112,35 @@ set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set view_remove_cells [list $tap_master {*}$fill_masters]
 
 # SLACK SUMMARY
+# CLOCK GATE ENABLES
+# Each gate's enable is timed against the clock at the gate, which arrives ahead of the
+# registers behind it. An enable pin with no check would leave its gate untimed.
+proc check_gate_enables {} {
+  set untimed {}
+  set worst_setup inf
+  set worst_hold inf
+  set gate_pins [get_pins -hierarchical */ENA]
+  if {[llength $gate_pins] == 0} {
+    error "no clock gate enable found"
+  }
+  foreach pin $gate_pins {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || \
+        abs($setup) > 1e6 || abs($hold) > 1e6} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  puts [format "clock gate enables: %d, worst setup %.2f ps, worst hold %.2f ps, %d untimed" \
+    [llength $gate_pins] $worst_setup $worst_hold [llength $untimed]]
+  if {[llength $untimed] > 0} {
+    error "clock gate enables without a timing check: [join [lrange $untimed 0 9] {, }]"
+  }
+}
+
 # Setup is judged at SS and hold at FF. With two corners loaded, only these figures name
 # their corner, so every stage ends with them.
 proc report_corner_slacks {} {

@@ -7,25 +7,54 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the eight SRAMs on a macro tree of their own and clock them
-# ahead of the registers. Their clock pins are taken off clk here and joined to the
-# register tree once it stands.
-set macro_clock_pins {}
+# SRAM CLOCK GATES
+# Each SRAM has a clock gate of its own that drives its clock pin alone. The tree builder
+# would put these gates on a tree of their own and clock them ahead of the registers, so
+# their clock inputs are taken off clk here and joined to the register tree once it
+# stands.
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
   if {![string match $macro_master_pattern [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked]} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {![$iterm isClocked]} {
+      continue
     }
+    set gate NULL
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL" || ![string match $clock_gate_pattern [[$gate getMaster] getName]]} {
+      error "[$inst getName] is not clocked by a clock gate of its own"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gate_pins $clock_pin
+    $clock_pin disconnect
+
+    # The RTL's ICGx1 drives the SRAM's 25 fF with a 200 ps edge from where the placer
+    # left it, so the gate is made stronger and set beside the clock pin, outside the
+    # halo. Legalization at the end of the stage finds its site.
+    $gate swapMaster [$db findMaster $macro_gate_master]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * [$block getDefUnits])}]
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set gate_x [expr {[$box xMin] - $halo - $width}]
+    } else {
+      set gate_x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
   }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins held back"
+puts "cts: [llength $macro_gate_pins] SRAM clock gates held back"
 
 # TREE
 # The branches behind the five unit clock gates are balanced against the free ones.
@@ -33,11 +62,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -bala
   -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM takes the net of the nearest tree buffer that drives registers alone, so that
-# it sees the same arrival as the registers around it. Only buffers on the free clock
-# qualify: a branch behind a unit's clock gate stops while that unit is idle, and an SRAM
-# hung there would miss the writes and reads of the window buffer and queue.
+# SRAM GATES ON THE REGISTER TREE
+# Each SRAM's gate first takes the input net of the nearest tree buffer that drives
+# registers alone. Only buffers on the free clock qualify: a branch behind a unit's clock
+# gate stops while that unit is idle, and an SRAM hung there would miss the writes and
+# reads of the window buffer and queue. Once the tree is timed, the gate moves up that
+# buffer's chain of drivers to the net that clocks its SRAM nearest the aimed arrival.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc on_free_clock {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -92,27 +131,21 @@ proc leaf_clock_buffers {} {
 }
 
 set leaves [leaf_clock_buffers]
-# Each SRAM takes a leaf of its own, since two macros' 50 fF on one leaf slowed its edge
-# past the clock slew limit at TT (65 ps for 60 at 1742ea3).
-foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
+foreach iterm $macro_gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
   set best_distance inf
-  set best_index -1
-  set index 0
+  set best_net NULL
   foreach {buffer net} $leaves {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_index $index
+      set best_net [[$buffer findITerm A] getNet]
     }
-    incr index 2
   }
-  set best_net [lindex $leaves [expr {$best_index + 1}]]
-  set leaves [lreplace $leaves $best_index [expr {$best_index + 1}]]
   $iterm connect $best_net
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best_net getName] [expr {$best_distance / double([$block getDefUnits])}]]
+  puts [format "cts: %s/CLK on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [$best_net getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
 # SCAN ORDER
@@ -123,14 +156,6 @@ foreach iterm $macro_clock_pins {
 # stripes of equal register count by x, and each chain runs north through the west half of
 # its stripe and back south through the east half, so that both ends stay near the scan
 # pins on the south edge.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc chain_head {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
@@ -317,6 +342,88 @@ puts "cts: [llength $hop_repeaters] repeaters of the old hops kept"
 # The port budgets count from the mean clock arrival, which exists only now.
 read_built_timing
 estimate_parasitics -placement
+
+# SRAM CLOCK ARRIVAL
+# The gate with an SRAM's 25 fF is slower than a tree buffer, so a gate on a leaf's input
+# net clocked its SRAM 35 to 45 ps after the registers (580 more hold cells at the SRAM
+# inputs), and a fixed two levels higher spread the SRAMs from 126 ps early to 33 ps late
+# at SS. Each gate's own delay is measured where it first hangs. It then takes, of the
+# input and output nets of the tree buffers on the free clock within $macro_gate_radius um,
+# the one whose arrival plus that delay is nearest $macro_clock_advance ps ahead of the
+# registers' mean arrival at SS, estimated from placement. Most registers now sit behind
+# gates, so leaves on the free clock can be far from an SRAM, while the free trunk is not.
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock] || [string match $::clock_gate_pattern [$master getName]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return inf
+  }
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+
+proc sram_clock_pin {gate} {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isClocked]} {
+      return [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  error "[$gate getName] drives no SRAM clock pin"
+}
+
+set aimed [expr {[register_mean_arrival] - $macro_clock_advance}]
+set radius [expr {$macro_gate_radius * [$block getDefUnits]}]
+set free_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer] && [on_free_clock $inst]} {
+    lappend free_buffers $inst
+  }
+}
+set tuned {}
+foreach iterm $macro_gate_pins {
+  set gate [$iterm getInst]
+  set sram_pin [sram_clock_pin $gate]
+  set gate_delay [expr {[get_property $sram_pin arrival_max_rise] - [net_arrival [$iterm getNet]]}]
+  lassign [$gate getLocation] x y
+  set best_net NULL
+  set best_offset inf
+  foreach buffer $free_buffers {
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > $radius} {
+      continue
+    }
+    foreach pin {A Y} {
+      set net [[$buffer findITerm $pin] getNet]
+      set offset [expr {[net_arrival $net] + $gate_delay - $aimed}]
+      if {abs($offset) < abs($best_offset)} {
+        set best_offset $offset
+        set best_net $net
+      }
+    }
+  }
+  if {$best_net ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $best_net
+  }
+  lappend tuned $gate $sram_pin
+}
+estimate_parasitics -placement
+foreach {gate sram_pin} $tuned {
+  puts [format "cts: %s/CLK on %s, SRAM clocked %+.1f ps from the aimed arrival at SS" [$gate getName] \
+    [[[$gate findITerm CLK] getNet] getName] [expr {[get_property $sram_pin arrival_max_rise] - $aimed}]]
+}
 report_clock_skew
 report_clock_latency
 

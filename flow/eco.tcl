@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS ON SHARED LEAVES
 # Two SRAMs' 50 fF on one leaf slow its edge past the clock slew limit at the typical
-# corner (65 ps for 60 in the sign-off run of 1742ea3). cts.tcl gives each SRAM a leaf of
-# its own and this stays as a guard: every SRAM after the first on a leaf
-# moves to the nearest free-clock leaf that drives registers alone.
+# corner (65 ps for 60 in the sign-off run of 1742ea3). Each SRAM now has a clock gate of
+# its own, so no SRAM should sit on a tree buffer; this stays as a guard, and moves every
+# SRAM after the first on a leaf to the nearest free-clock leaf that drives registers alone.
 proc on_free_clock {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]

@@ -43,3 +43,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_
 report_checks -path_delay max -group_path_count 10 -scenes ss > $results_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -scenes ff > $results_dir/final_hold.rpt
 report_design_area
+
+# CLOCK GATE ENABLES
+check_gate_enables

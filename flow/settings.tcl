@@ -47,6 +47,7 @@ proc read_timing {} {
 set top ftm
 set sdc_func $project_dir/constraints/ftm.func.sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+set clock_gate_pattern ICG*
 
 # FLOORPLAN
 set site asap7sc7p5t

@@ -82,6 +82,25 @@ foreach name [dict keys $port_registers] {
   }
 }
 
+# SRAM CLOCKS
+# Each SRAM has a clock gate of its own, set on the tree by the flow rather than balanced by
+# the tree builder, so its arrival is reported against the registers' mean.
+set sram_offsets {}
+foreach inst [$block getInsts] {
+  if {![string match $macro_master_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  lappend sram_offsets [expr {($early + $late) / 2.0 - $all_mean}]
+}
+if {[llength $sram_offsets] == 0} {
+  puts "FAIL clock_report $corner: no SRAM clock pin found"
+  exit 1
+}
+lassign [spread $sram_offsets] sram_min sram_mean sram_max
+
 set lines {}
 lappend lines [format "corner %s, period %.1f ps" $corner $period]
 lappend lines [format "registers       %6d  insertion %.1f / %.1f / %.1f ps (min / mean / max)  skew %.1f ps" \
@@ -90,6 +109,8 @@ lappend lines [format "port registers  %6d  insertion %.1f / %.1f / %.1f ps (min
   [dict size $port_registers] $port_min $port_mean $port_max [expr {$port_max - $port_min}]]
 lappend lines [format "port registers off the mean arrival: worst %.1f ps (%s), limit %.1f ps, %d over" \
   $worst_offset $worst_name $port_limit $over]
+lappend lines [format "SRAM clocks     %6d  arrival against the registers' mean %+.1f / %+.1f / %+.1f ps (min / mean / max)" \
+  [llength $sram_offsets] $sram_min $sram_mean $sram_max]
 
 set report [open $report_file w]
 foreach line $lines {
