@@ -221,3 +221,97 @@ design as it stood. Cases are named by their bench run or generator case
      - Case ``geometry``: gated records at levels 1, 2 and 3 whose
        displacement fails only in level-0 pixels, and passing ones beside
        them.
+
+Clock gating review
+-------------------
+
+Release 1.2 adds clock gates to register groups and the SRAM clocks. The
+plan's clock-gating section was reviewed with only the specification, the
+plan and the interface specification, before the RTL changes landed. The
+reviewer worked cases through the text and checked enable timing and the
+saving figures against the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The interface specification said that a beat that loses its bank to a
+       correlator read waits in the skid register. The skid's gate opens
+       only for a beat taken at the port, so a beat moved from the port
+       register into the skid would be lost when ``tvalid`` drops the next
+       cycle.
+     - minor
+     - No beat ever moves from the port register into the skid: the losing
+       beat waits in the port register and a following beat goes to the
+       skid. The interface specification (Shared resources) now says so.
+     - ``make gate-bench``: in every run the skid and port registers hold
+       the beat taken whenever their valid flag is set.
+   * - 19
+     - No check stated that a gate opens whenever its registers load, the
+       one failure that changes function.
+     - minor
+     - The section now states the rule and the one exception, the four
+       port-register gates that take ``tvalid``. Bench checks bound into the
+       RTL assert it for every gate.
+     - ``make gate-bench`` (nine runs, four-state), and ``make
+       gate-bench-bad``, in which a shadow gate that stays shut fails.
+   * - 20
+     - The interface specification gave the port registers a reset value,
+       while the port and skid data registers have no reset and their gates
+       do not take the reset.
+     - minor
+     - The port registers' data was never reset. The interface
+       specification (Reset) now names the valid flags as the reset part.
+     - ``make xcheck``: no control output unknown after reset.
+   * - 21
+     - The self-locking rule (no enable may depend on a register behind its
+       own gate) is broken by the unit gates and the port gates, which read
+       their own state, and does not name the flags that could really lock.
+     - minor
+     - The rule is now that some register or port outside the gate must
+       reach the enable; the flags the new enables rest on are named and
+       none sits behind its own gate.
+     - ``make gate-check`` and ``make gate-check-bad`` (an enable from
+       behind its own gate fails).
+   * - 22
+     - The reset check is structural: an enable that holds the gate shut
+       during reset passes it.
+     - minor
+     - Bench checks assert that each unit gate is open whenever its unit's
+       reset is high. The unit reset registers stay on the free clock.
+     - ``make gate-bench``; ``test=reset`` pulses reset in mid-traffic.
+   * - 23
+     - Enables have less of the period than register inputs, and ``scan_en``
+       is held at 0 in the functional mode, so the test enables have no
+       check there.
+     - minor
+     - The section states that enable pins are timed in the functional
+       mode and test enables in shift mode. The final stage reports the
+       worst enable slack.
+     - The final stage's report and ``make gate-timing-bad``; the sign-off
+       command's slack and constrained checks in both modes.
+   * - 24
+     - An ICGx4 with an SRAM's 25 fF takes about one tree level, so a gate
+       hung two levels above the leaf clocks its SRAM about one level
+       early, and the hang-up after the tree is not a stated flow step.
+     - minor
+     - The flow now hangs each SRAM gate on the free-clock tree net within
+       40 um that clocks the SRAM nearest 20 ps ahead of the registers, and
+       repairs after it. Two SRAMs find no later net and stay early. The
+       clock report gives each SRAM's arrival.
+     - ``make clock-report``; the sign-off command's slack check.
+   * - 25
+     - The tree's saving was understated (a third of the pins clocked in
+       most cycles where it is more than half), and the goal rests mostly on
+       the SRAM view's charge on every clock edge.
+     - minor
+     - The figures are corrected (4 to 5 mW from the tree), and the section
+       says what the goal rests on. The ``rec_in`` head gate could also take
+       ``tready`` for about 0.08 mW more; that was left.
+     - The release run's power figure.

@@ -257,8 +257,10 @@ edge and once more in each unit, so the logic follows it two edges late. Let
 E be the first edge at which ``rst_n`` is sampled low and F the first edge
 after E at which it is sampled high.
 
-- Control registers and port registers take their reset values at edge E+2
-  and hold them through edge F+1. Datapath registers are not reset.
+- Control registers, the valid flags of the port registers among them, take
+  their reset values at edge E+2 and hold them through edge F+1. Datapath
+  registers, the data held in the port registers among them, are not
+  reset.
 - ``rec_in_tready``, ``win_in_tready``, ``win_req_valid`` and
   ``res_out_tvalid`` are low from edge E+2 up to edge F+2. The first transfer
   after reset can happen at edge F+3.
@@ -299,9 +301,10 @@ Where requests meet on one resource, the outcome is fixed as follows.
    * - Meeting
      - Outcome
    * - window buffer: a correlator read and a beat written into the same bank in one cycle
-     - The read wins. The beat waits in the input skid register, and
-       ``win_in_tready`` drops until it is written. Reads of the other bank are
-       not affected.
+     - The read wins. The beat waits in the input port register, a beat
+       that follows is taken into the skid register, and ``win_in_tready``
+       then drops until the waiting beat is written. Reads of the other bank are not
+       affected.
    * - record queue: writer, predictor and warp on one macro in one cycle
      - One access a cycle on each macro, in this order of priority: record
        write, predictor write-back, warp read, predictor read. A loser retries

@@ -352,13 +352,23 @@ registers in all              8,613        11.5 mW                         9.1 m
 
 The window rows shift or turn in about half of the cycles, so their gate
 saves only the clock pins of the other half (2,048 registers at about
-1.1 uW). Behind the shut gates, the tree's buffers stop too. At release 1.1
-the tree drew 9.9 mW for 25,078 clock pins, and the new gates shut about a
-third of the pins that were clocked in most cycles, so about 3 to 4 mW more
-is expected there. The expected total is 83.8 - 22.6 - 9.1 - 3.5 = 48.6 mW,
-against the goal of 71.0 mW. The 18.0 mW that the specification gives the
-SRAMs stays, and so does most of the logic's 12.9 mW, whose inputs move
-whether or not a register behind them loads.
+1.1 uW, 1.0 to 1.2 mW). The read data registers are 1,536 bits in the RTL,
+of which synthesis keeps 1,517. Behind the shut gates, the tree's buffers
+stop too. At release 1.1 the tree drew 9.9 mW for 25,078 clock pins, of
+which about 15,500 were clocked in most cycles (the rotation unit's 9,552
+sit behind a gate that is open in 1.3% of the cycles). The new gates shut 8,613 of those, more than
+half, so 4 to 5 mW of the tree's power is expected to go. The expected total
+is 83.8 - 22.6 - 9.1 - 4.5 = 47.6 mW, against the goal of 71.0 mW. The
+18.0 mW that the specification gives the SRAMs stays, and so does most of
+the logic's 12.9 mW, whose inputs move whether or not a register behind
+them loads.
+
+Most of the saving, 22.6 mW, rests on the SRAM timing view's charge on
+every clock edge, which the power analysis counts on top of the
+specification's fixed 18.0 mW. Without it the registers and the tree alone
+would bring the block to about 70 mW, just under the goal. The power run
+takes the activity of every gated clock net from the workload, so a gate
+that never shuts would show no saving.
 
 Where the gates sit
 ~~~~~~~~~~~~~~~~~~~
@@ -366,37 +376,74 @@ Where the gates sit
 A gate inside a unit takes the unit's clock, so the correlator's four gates
 stand behind ``u_corr_gate``. The placer puts each gate among its registers
 and the tree builder builds a branch behind it, balanced against the free
-branches. Each SRAM's gate drives only the SRAM's clock pin. Its ICGx1 is
-made an ICGx4 after placement and set beside the clock pin, outside the
-halo, and its clock input is taken from the free clock two levels above the
-nearest leaf buffer, so that the SRAM is clocked at about the arrival of the
-registers around it (the gate's own delay is about that of two tree
-levels). SRAMs never hang on a branch behind a unit gate, which stops while
+branches. The unit reset registers stay on the free clock, so a unit gate
+sees its reset even while the unit has no work.
+
+Each SRAM's gate drives only the SRAM's clock pin, and the tree builder does
+not balance it. Its ICGx1 is made an ICGx4 after placement and set beside
+the clock pin, outside the halo. Once the tree stands, its clock input is
+hung on the free clock, on whichever input or output net of a free-clock
+tree buffer within 40 um clocks the SRAM nearest 20 ps ahead of the
+registers' mean arrival at SS, with the gate's own delay measured where it
+first hangs. The gate with the SRAM's 25 fF is slower than a tree buffer,
+so a gate on a leaf's input net clocked its SRAM 35 to 45 ps late and took
+580 more hold cells at the SRAM inputs, whose model asks for 50 ps of hold,
+and a fixed two levels higher spread the SRAMs from 126 ps early to 33 ps
+late. Most registers now sit behind gates, so free-clock nets are sparse in
+places: the two northern window buffer SRAMs find none that arrives later,
+and stay about 45 and 90 ps early at SS, which costs setup on their inputs
+only. The clock tree stage repairs slew and timing after the gates are
+hung, and the clock report gives each SRAM's arrival against the registers'
+mean. SRAMs never hang on a branch behind a unit gate, which stops while
 the unit is idle.
 
 Hazards
 ~~~~~~~
 
+- Missed loads. A gate that opens less often than its registers load
+  changes function, so each enable above is the register's own load
+  condition or a superset of it. The four port-register gates are the
+  exception: they take ``tvalid``, so the port and skid registers hold
+  while the port is idle instead of loading what the port shows. Their
+  contents are read only while ``head_valid`` or ``skid_valid`` is set,
+  and those flags stay on the free clock. The bench's gate checks
+  (tb/README.rst) assert in every run that each gate is open whenever its
+  registers load, and that a port or skid register holds the beat that was
+  taken whenever its valid flag is set.
 - Synchronous reset. None of the new groups has a reset, since they are
-  datapath registers. The unit gates keep their unit's reset in the enable.
-  The gating check finds every register with a synchronous reset behind a
-  gate, and fails unless that gate's enable depends on the unit's reset
-  register.
+  datapath registers. The unit gates keep their unit's reset register in
+  the enable (``wake | rst_q`` of the unit), so a reset pulse of one cycle
+  opens the gate at the very edge at which the unit resets. The gating check
+  finds every register with a synchronous reset behind a gate and fails
+  unless that gate's enable depends on a unit reset register, and the
+  bench's gate checks assert that each unit gate is open whenever its
+  unit's reset is high.
 - Enable timing. Each gate's enable has a setup and a hold check against the
-  clock at the gate, which arrives earlier than at the registers behind it.
-  They are timed at SS, TT and FF like any register input, and the final
-  stage reports the worst of them and fails on an enable pin without a
-  check.
+  clock at the gate, which arrives earlier than at the registers behind it,
+  so an enable has less of the period than a register input. The enable
+  pins are timed in the functional mode and the test enables in shift mode.
+  The sign-off command times them at SS, TT and FF, and the flow at SS and
+  FF. The final stage reports the worst enable slack and stops on an enable
+  pin without a check.
 - Shift. Every gate is open while ``scan_en`` is high. The chains are
   stitched again after the tree, and the scan flush shifts all eight.
-- Locking shut. No enable may depend on a register behind its own gate,
-  since a gate that closes would then stay closed. The gating check traces
-  each enable back to registers and fails on one clocked through the same
-  gate.
+- Locking shut. Once a gate is shut, the registers behind it hold, so an
+  enable that depends on them alone could never rise again. The gating
+  check traces each enable back through logic, across nested gates, and
+  fails unless some register or port outside the gate reaches it. Enables
+  that also read registers behind their own gate (a unit's ``state != IDLE``
+  in its wake, or the parser's packet type in ``head_free``) are opened
+  again by the unit's inputs. The flags that the new enables rest on
+  (``read_d``, ``arrive_q``, ``shadow_full_q``, ``head_valid``,
+  ``skid_valid``, the correlator's ``tok_valid`` and the formatter's
+  ``write_ptr``) are on the free clock or the unit's clock, never behind the
+  gate that they open.
 - SRAM read data. Only the wrapper's read register reads an SRAM's output,
   on the cycle after a read. Nothing downstream reads the SRAM's output
   directly or expects it to stay after an idle cycle, so a stopped SRAM
-  clock changes no data.
+  clock changes no data. The bench's gate checks assert that an SRAM is
+  clocked only with ``ce`` or ``scan_en``, that ``ce_in`` rises only with a
+  read or a write, and that the read register loads only after a read.
 
 Floorplan
 ---------
