@@ -18,7 +18,7 @@ all: flow
 include tools/tools.mk
 include backend.mk
 
-.PHONY: all synth flow ci ci-list cases early check-floorplan check-floorplan-bad gate-check gate-check-bad gate-bench gate-bench-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
+.PHONY: all synth flow ci ci-list cases activity early check-floorplan check-floorplan-bad gate-check gate-check-bad gate-bench gate-bench-bad vt-share equiv picture signoff-design signoff-function vt-share-bad xcheck signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -117,6 +117,13 @@ gate-bench-bad:
 	else \
 	  echo "gate_bench failed the shut shadow gate, as it should"; \
 	fi
+
+# ACTIVITY
+# Register load shares, gate open shares and SRAM accesses of the RTL on the workload and
+# on the idle bench, from waveform dumps. The simulator's dump leaves out arrays of three
+# or more dimensions, so this measurement runs in Verilator, as the sign-off's bench does.
+activity:
+	NETLIST=$(SYNTH_DIR)/ftm.v JOBS=$(THREADS) sh scripts/activity.sh $(BUILD)/activity
 
 # No control output of the RTL may be unknown after reset; the script also runs a copy with
 # one reset missing, which must fail.
