@@ -81,18 +81,9 @@ module ftm_winbuf
     end
   end
 
-  logic head_clk;
-
-  // The head's data enables leave tvalid out, to keep the port path short. Its clock
-  // gate takes tvalid, so the head holds while the port is idle.
-  ftm_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_free & (skid_valid | win_in_tvalid)),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // The head loads the port whenever it is free, valid or not, so that
+  // tvalid stays out of the data enables.
+  always_ff @(posedge clk) begin
     if (head_free & skid_valid) begin
       head_data <= skid_data;
       head_last <= skid_last;
@@ -104,16 +95,7 @@ module ftm_winbuf
     end
   end
 
-  logic skid_clk;
-
-  ftm_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (win_in_tready & win_in_tvalid),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
+  always_ff @(posedge clk) begin
     if (win_in_tready) begin
       skid_data <= win_in_tdata;
       skid_last <= win_in_tlast;

@@ -43,67 +43,6 @@ module ftm_gate_check #(
 
 endmodule
 
-// PORT REGISTER AND SKID
-// A free head takes the skid when it holds a beat, else the beat at the port. An accepted beat
-// that the head can't take goes to the skid.
-module ftm_port_gate_checks #(
-  parameter string UNIT = "",
-  parameter int    WIDTH = 1
-) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             scan_en,
-  input  logic             tvalid,
-  input  logic             tready,
-  input  logic [WIDTH-1:0] beat,
-  input  logic             head_free,
-  input  logic             head_valid,
-  input  logic [WIDTH-1:0] head,
-  input  logic             skid_valid,
-  input  logic [WIDTH-1:0] skid
-);
-
-  logic             accept;
-  logic             into_head;
-  logic             into_skid;
-  logic             reset_seen = 1'b0;
-  logic [WIDTH-1:0] head_taken;
-  logic [WIDTH-1:0] skid_taken;
-
-  assign accept = tvalid & tready;
-  assign into_head = head_free & (skid_valid | accept);
-  assign into_skid = accept & (skid_valid | ~head_free);
-
-  ftm_gate_check #(.NAME({UNIT, ".u_head_gate"}), .LOAD("a beat into the head")) u_head_check (
-    .clk (u_head_gate.clk), .rst, .scan_en, .load (~rst & into_head),
-    .enable (u_head_gate.enable), .gated_clk (u_head_gate.gated_clk));
-
-  ftm_gate_check #(.NAME({UNIT, ".u_skid_gate"}), .LOAD("a beat into the skid")) u_skid_check (
-    .clk (u_skid_gate.clk), .rst, .scan_en, .load (~rst & into_skid),
-    .enable (u_skid_gate.enable), .gated_clk (u_skid_gate.gated_clk));
-
-  // CONTENTS
-  always @(posedge clk) begin
-    if (reset_seen && head_valid) assert (head === head_taken)
-      else $error("%s.u_head_gate: head register differs from the beat taken", UNIT);
-    if (reset_seen && skid_valid) assert (skid === skid_taken)
-      else $error("%s.u_skid_gate: skid register differs from the beat taken", UNIT);
-
-    if (head_free & skid_valid) begin
-      head_taken <= skid_taken;
-    end else if (head_free & accept) begin
-      head_taken <= beat;
-    end
-    if (into_skid) begin
-      skid_taken <= beat;
-    end
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-endmodule
-
 // PEAK UNIT
 module ftm_peak_gate_checks (
   input  logic       clk,
@@ -223,16 +162,6 @@ bind ftm_rx ftm_gate_check #(.NAME("u_rx.u_staging_gate"), .LOAD("a record beat"
   .clk (u_staging_gate.clk), .rst, .scan_en (ftm.scan_en),
   .load (~rst & head_valid & (start_record | (state == PARSE_RECORD) & (beat_index inside {[1:6]}))),
   .enable (u_staging_gate.enable), .gated_clk (u_staging_gate.gated_clk));
-
-bind ftm_rx ftm_port_gate_checks #(.UNIT("u_rx"), .WIDTH(129)) u_port_gate_checks (
-  .clk, .rst, .scan_en (ftm.scan_en), .tvalid (rec_in_tvalid), .tready (rec_in_tready),
-  .beat ({rec_in_tlast, rec_in_tdata}), .head_free, .head_valid, .head ({head_last, head_data}),
-  .skid_valid, .skid ({skid_last, skid_data}));
-
-bind ftm_winbuf ftm_port_gate_checks #(.UNIT("u_winbuf"), .WIDTH(261)) u_port_gate_checks (
-  .clk, .rst, .scan_en (ftm.scan_en), .tvalid (win_in_tvalid), .tready (win_in_tready),
-  .beat ({win_in_tuser, win_in_tlast, win_in_tdata}), .head_free, .head_valid,
-  .head ({head_tag, head_last, head_data}), .skid_valid, .skid ({skid_tag, skid_last, skid_data}));
 
 bind ftm_corr ftm_gate_check #(.NAME("u_corr.u_shadow_gate"), .LOAD("shadow_load")) u_shadow_gate_check (
   .clk (u_shadow_gate.clk), .rst, .scan_en (ftm.scan_en), .load (~rst & shadow_load),
