@@ -250,15 +250,17 @@ saving figures against the kit's libraries.
      - No beat ever moves from the port register into the skid: the losing
        beat waits in the port register and a following beat goes to the
        skid. The interface specification (Shared resources) now says so.
-     - ``make gate-bench``: in every run the skid and port registers hold
-       the beat taken whenever their valid flag is set.
+       The port and skid registers later left their gates for port hold
+       timing (the plan's clock-gating section), so they load as at
+       release 1.1.
+     - ``test=framing`` and ``test=stress``: windows under back-pressure,
+       every row checked against the model.
    * - 19
      - No check stated that a gate opens whenever its registers load, the
        one failure that changes function.
      - minor
-     - The section now states the rule and the one exception, the four
-       port-register gates that take ``tvalid``. Bench checks bound into the
-       RTL assert it for every gate.
+     - The section now states the rule. Bench checks bound into the RTL
+       assert it for every gate.
      - ``make gate-bench`` (nine runs, four-state), and ``make
        gate-bench-bad``, in which a shadow gate that stays shut fails.
    * - 20
@@ -268,6 +270,7 @@ saving figures against the kit's libraries.
      - minor
      - The port registers' data was never reset. The interface
        specification (Reset) now names the valid flags as the reset part.
+       The port registers are no longer gated.
      - ``make xcheck``: no control output unknown after reset.
    * - 21
      - The self-locking rule (no enable may depend on a register behind its
@@ -312,6 +315,6 @@ saving figures against the kit's libraries.
        the SRAM view's charge on every clock edge.
      - minor
      - The figures are corrected (4 to 5 mW from the tree), and the section
-       says what the goal rests on. The ``rec_in`` head gate could also take
-       ``tready`` for about 0.08 mW more; that was left.
+       says what the goal rests on. The ``rec_in`` head gate, since
+       dropped, could also have taken ``tready``.
      - The release run's power figure.

@@ -307,10 +307,6 @@ Gate                      Registers                    Bits    Enable
 ``u_macro_gate`` (8)      SRAM clock pin               --      ``ce``, the access enable of the wrapper
 ``u_read_gate`` (8)       SRAM read data register      128/256 ``read_d``, a read in the cycle before
 ``u_rx.u_staging_gate``   record staging               896     ``head_valid & (start_record | state == PARSE_RECORD)``
-``u_rx.u_head_gate``      ``rec_in`` port register     129     ``head_free & (skid_valid | rec_in_tvalid)``
-``u_rx.u_skid_gate``      ``rec_in`` skid register     129     ``rec_in_tready & rec_in_tvalid``
-``u_winbuf.u_head_gate``  ``win_in`` port register     261     ``head_free & (skid_valid | win_in_tvalid)``
-``u_winbuf.u_skid_gate``  ``win_in`` skid register     261     ``win_in_tready & win_in_tvalid``
 ``u_corr.u_shadow_gate``  shadow template and token    810     ``shadow_load``
 ``u_corr.u_template_gate`` active template, e and A    610     ``start_sweep``
 ``u_corr.u_window_gate``  working window rows          2,048   ``fill_arrive | line_change | rotate_left | rotate_right``
@@ -320,8 +316,14 @@ Gate                      Registers                    Bits    Enable
 ``u_tx.g_entry`` (2)      one result FIFO entry        256     ``res_valid & write_ptr == k``
 ========================= ============================ ======= ==================================================
 
-The bit counts are those of the synthesized netlist. About 23,700 of the
+The bit counts are those of the synthesized netlist. About 22,900 of the
 25,078 registers then sit behind a gate, against 18,792 at release 1.1.
+
+The port and skid registers of ``rec_in`` and ``win_in`` stay on the free
+clock. A gate in front of them put them about 30 ps after the registers'
+mean arrival, and the port budgets count from a register near the mean, so
+a trial layout missed hold at FF by 9.7 ps from ``rec_in_tdata``. Their
+gates would have saved about 0.9 mW.
 
 Expected saving
 ~~~~~~~~~~~~~~~
@@ -338,8 +340,6 @@ Group                         Registers    Power at 1.1     Gate open      Savin
 SRAM clocks (8)               --           22.8 mW          0.1 to 2.5%    22.6 mW
 SRAM read data (8)            1,517        1.86 mW          0.1 to 1.3%    1.84 mW
 record staging                896          1.11 mW          1.4%           1.09 mW
-``rec_in`` head and skid      258          0.32 mW          48% and 0.6%   0.24 mW
-``win_in`` head and skid      522          0.70 mW          2.3%           0.68 mW
 shadow template               810          0.91 mW          0.07%          0.91 mW
 active template               610          0.68 mW          0.07%          0.68 mW
 window rows                   2,048        3.40 mW          46%            1.2 mW
@@ -347,7 +347,7 @@ staged row                    256          0.29 mW          2.3%           0.28 
 token FIFO                    784          1.04 mW          0.15%          1.04 mW
 line entries (25)             400          0.49 mW          1.8%           0.48 mW
 result FIFO entries (2)       512          0.66 mW          0.04%          0.66 mW
-registers in all              8,613        11.5 mW                         9.1 mW
+registers in all              7,833        10.4 mW                         8.2 mW
 ============================= ============ ================ ============== ===============
 
 The window rows shift or turn in about half of the cycles, so their gate
@@ -356,9 +356,9 @@ saves only the clock pins of the other half (2,048 registers at about
 of which synthesis keeps 1,517. Behind the shut gates, the tree's buffers
 stop too. At release 1.1 the tree drew 9.9 mW for 25,078 clock pins, of
 which about 15,500 were clocked in most cycles (the rotation unit's 9,552
-sit behind a gate that is open in 1.3% of the cycles). The new gates shut 8,613 of those, more than
-half, so 4 to 5 mW of the tree's power is expected to go. The expected total
-is 83.8 - 22.6 - 9.1 - 4.5 = 47.6 mW, against the goal of 71.0 mW. The
+sit behind a gate that is open in 1.3% of the cycles). The new gates shut 7,833 of those, about
+half, so about 4 mW of the tree's power is expected to go. The expected
+total is 83.8 - 22.6 - 8.2 - 4.0 = 49.0 mW, against the goal of 71.0 mW. The
 18.0 mW that the specification gives the SRAMs stays, and so does most of
 the logic's 12.9 mW, whose inputs move whether or not a register behind
 them loads.
@@ -402,14 +402,8 @@ Hazards
 
 - Missed loads. A gate that opens less often than its registers load
   changes function, so each enable above is the register's own load
-  condition or a superset of it. The four port-register gates are the
-  exception: they take ``tvalid``, so the port and skid registers hold
-  while the port is idle instead of loading what the port shows. Their
-  contents are read only while ``head_valid`` or ``skid_valid`` is set,
-  and those flags stay on the free clock. The bench's gate checks
-  (tb/README.rst) assert in every run that each gate is open whenever its
-  registers load, and that a port or skid register holds the beat that was
-  taken whenever its valid flag is set.
+  condition or a superset of it. The bench's gate checks (tb/README.rst)
+  assert in every run that each gate is open whenever its registers load.
 - Synchronous reset. None of the new groups has a reset, since they are
   datapath registers. The unit gates keep their unit's reset register in
   the enable (``wake | rst_q`` of the unit), so a reset pulse of one cycle
@@ -432,12 +426,10 @@ Hazards
   check traces each enable back through logic, across nested gates, and
   fails unless some register or port outside the gate reaches it. Enables
   that also read registers behind their own gate (a unit's ``state != IDLE``
-  in its wake, or the parser's packet type in ``head_free``) are opened
-  again by the unit's inputs. The flags that the new enables rest on
-  (``read_d``, ``arrive_q``, ``shadow_full_q``, ``head_valid``,
-  ``skid_valid``, the correlator's ``tok_valid`` and the formatter's
-  ``write_ptr``) are on the free clock or the unit's clock, never behind the
-  gate that they open.
+  in its wake) are opened again by the unit's inputs. The flags that the new enables rest on
+  (``read_d``, ``arrive_q``, ``shadow_full_q``, ``head_valid``, the
+  correlator's ``tok_valid`` and the formatter's ``write_ptr``) are on the
+  free clock or the unit's clock, never behind the gate that they open.
 - SRAM read data. Only the wrapper's read register reads an SRAM's output,
   on the cycle after a read. Nothing downstream reads the SRAM's output
   directly or expects it to stay after an idle cycle, so a stopped SRAM
