@@ -68,3 +68,8 @@ equiv-final-bad: $(FLOW_DIR)/final.v $(SYNTH_DIR)/ftm.v tools/equiv_prepare.tcl
 # Poppy runs the project's own four-state and gate-level benches. The sign-off command
 # runs the testbench in Verilator by itself.
 SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+
+# Poppy counts the toggles and the time high of every net and writes them as SAIF to the
+# file that follows SIMULATE_SAIF, from the time in ps that follows SIMULATE_SAIF_FROM.
+SIMULATE_SAIF = --activity
+SIMULATE_SAIF_FROM = --activity-from
