@@ -192,7 +192,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xcheck gate-bench gate-bench-bad vt-share vt-share-bad check-floorplan check-floorplan-bad gate-check gate-check-bad clock-report \
   slice-check slice-check-bad scan-flush scan-flush-bad model-check model-check-bad \
-  gate-timing-bad equiv-final equiv-final-bad
+  gate-timing-bad power-breakdown power-breakdown-idle power-breakdown-bad equiv-final equiv-final-bad
 
 signoff: backend
 	failed=""; \

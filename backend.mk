@@ -149,6 +149,47 @@ gate-timing-bad: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_ss.spef $(FLOW_DIR)/fin
 	grep "^gate_timing: clock gate enables without a timing check: u_corr.u_shadow_gate" $(FLOW_DIR)/gate_timing_bad.log
 	@echo "the gate enable check failed the untimed enable, as it should"
 
+# POWER
+# The routed netlist runs the workload and an idle stretch after the configuration in the
+# simulator, which writes the activity of every net. The breakdown splits the power at TT of
+# each run by unit and by part. Its bad-input run takes the workload's activity without the
+# nets of synthesized names, and passes only if the breakdown fails.
+POWER_DIR ?= $(FLOW_DIR)/power
+POWER_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_ss.spef scripts/power_breakdown.tcl flow/settings.tcl \
+  $(SDC_FUNC)
+POWER_SIMULATE = SIMULATE="$(SIMULATE)" SIMULATE_SAIF="$(SIMULATE_SAIF)" SIMULATE_SAIF_FROM="$(SIMULATE_SAIF_FROM)" \
+  FLOW_DIR=$(FLOW_DIR) POWER_DIR=$(POWER_DIR) sh scripts/power_activity.sh
+
+.PHONY: power-breakdown power-breakdown-idle power-breakdown-bad
+
+$(POWER_DIR)/workload.saif: $(FLOW_DIR)/final.v scripts/power_activity.sh tb/ftm_tb.sv tests/cases/workload/rec.hex
+	$(POWER_SIMULATE) workload
+
+$(POWER_DIR)/idle.saif: $(FLOW_DIR)/final.v scripts/power_activity.sh tb/ftm_idle_tb.sv tests/cases/workload/rec.hex
+	$(POWER_SIMULATE) idle
+
+# $(1) run, $(2) the bench's instance of ftm, $(3) activity file
+define power_breakdown
+POWER_ACTIVITY=$(3) POWER_SCOPE=$(2) POWER_REPORT=$(POWER_DIR)/$(1).txt RESULTS=$(FLOW_DIR) THREADS=$(BACKEND_THREADS) \
+  $(RUN_SCRIPT) scripts/power_breakdown.tcl > $(POWER_DIR)/$(1)_power.log 2>&1
+endef
+
+power-breakdown: $(POWER_DIR)/workload.saif $(POWER_INPUTS)
+	$(call power_breakdown,workload,ftm_tb/dut,$<) || (tail -5 $(POWER_DIR)/workload_power.log; exit 1)
+	@cat $(POWER_DIR)/workload.txt
+
+power-breakdown-idle: $(POWER_DIR)/idle.saif $(POWER_INPUTS)
+	$(call power_breakdown,idle,ftm_idle_tb/dut,$<) || (tail -5 $(POWER_DIR)/idle_power.log; exit 1)
+	@cat $(POWER_DIR)/idle.txt
+
+power-breakdown-bad: $(POWER_DIR)/workload.saif $(POWER_INPUTS)
+	grep -v '^(_' $< > $(POWER_DIR)/cut.saif
+	if $(call power_breakdown,cut,ftm_tb/dut,$(POWER_DIR)/cut.saif); then \
+	  echo "power_breakdown passed an activity file without most of its nets"; exit 1; \
+	fi
+	grep "^power_breakdown:" $(POWER_DIR)/cut_power.log
+	@echo "power_breakdown failed the cut activity file, as it should"
+
 # CHECKS ON THE ROUTED LAYOUT
 $(FLOW_DIR)/clock_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_%.spef scripts/clock_report.tcl $(SDC_FUNC)
 	CLOCK_CORNER=$* CLOCK_REPORT=$@.new RESULTS=$(FLOW_DIR) THREADS=$(BACKEND_THREADS) \
