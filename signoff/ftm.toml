@@ -77,3 +77,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/outside_never_set.patch"
 fails = "bench"
+
+# POWER
+# Release 1.2 is a power revision: the workload at TT must draw at most 71.0 mW, 15% below
+# release 1.1's 83.8 mW (runs/power-1.1.rst).
+[[goal]]
+figure = "power_mw"
+max = 71.0
