@@ -51,6 +51,7 @@
       "+test=stress +seed=2",
       "+test=order +seed=1",
       "+test=order +seed=2",
+      "+test=directed +cases=peaks",
       "+test=framing",
       "+test=queue",
       "+test=reset",

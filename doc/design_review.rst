@@ -261,7 +261,7 @@ saving figures against the kit's libraries.
      - minor
      - The section now states the rule. Bench checks bound into the RTL
        assert it for every gate.
-     - ``make gate-bench`` (nine runs, four-state), and ``make
+     - ``make gate-bench`` (every bench run, four-state), and ``make
        gate-bench-bad``, in which a shadow gate that stays shut fails.
    * - 20
      - The interface specification gave the port registers a reset value,

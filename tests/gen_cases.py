@@ -809,8 +809,26 @@ def geometry():
     return case
 
 
+def peaks():
+    # A smooth peak at every inner offset of a line, on lines of both parities near the
+    # middle, so that every entry of the peak unit's line buffer feeds a fit with high
+    # neighbour scores and the record passes the gate
+    case = Case("peaks", 97)
+    case.cameras()
+    case.settings(gate=12.25, noise=0.25, minimum=0.1)
+    case.gyro(10, 600)
+    case.frame()
+    for dx in range(1, 24):
+        for dy in (11 + dx % 3, 12 + (dx + 1) % 2):
+            level = (dx + dy) % 3
+            case.record((dx + dy) % 6, level,
+                        covariance=(case.limit(level) * 95 // 100, 0, case.limit(level) * 95 // 100),
+                        peak=(dx << 8, dy << 8), smooth=True, expect=0)
+    return case
+
+
 CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload,
-         "banks": banks, "geometry": geometry}
+         "banks": banks, "geometry": geometry, "peaks": peaks}
 
 
 def main():
