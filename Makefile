@@ -43,7 +43,7 @@ synth: $(SYNTH_DIR)/ftm.v
 
 # LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own.
-$(FLOW_DIR)/floorplan.inputs: $(SYNTH_DIR)/ftm.v $(SDC_FUNC)
+$(FLOW_DIR)/floorplan.inputs: $(SYNTH_DIR)/ftm.v $(SDC_FUNC) flow/pins.tcl
 $(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/scan_swap.inputs: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/slice.inputs: $(FLOW_DIR)/scan_swap.odb rtl/ftm_pkg.sv

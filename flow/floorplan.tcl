@@ -158,31 +158,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# West edge, south to north: requests, windows, records, each band sized by its pin count.
-set west_count 0
-foreach {group patterns} $west_groups {
-  set count($group) [llength [get_ports $patterns]]
-  incr west_count $count($group)
-}
-set band_y $core_y0
-foreach group {win_req win_in rec_in} {
-  set band_top [expr {$band_y + $core_height * $count($group) / double($west_count)}]
-  set_io_pin_constraint -pin_names [get_ports [dict get $west_groups $group]] \
-    -region [format "left:%.3f-%.3f" $band_y $band_top]
-  set band_y $band_top
-}
-
-# East edge: results leave between the two record queue pairs.
-set_io_pin_constraint -pin_names [get_ports $east_pins] \
-  -region [format "right:%.3f-%.3f" \
-  [expr {$core_y0 + 2 * $recq_height + $macro_gap + $macro_halo}] \
-  [expr {$core_y1 - 2 * $recq_height - $macro_gap - $macro_halo}]]
-
-# South edge: clock, reset and scan in the middle, clear of the record queue.
-set south_middle [expr {($core_x0 + $recq_x) / 2}]
-set_io_pin_constraint -pin_names [get_ports $south_pins] \
-  -region [format "bottom:%.3f-%.3f" [expr {$south_middle - 20}] [expr {$south_middle + 20}]]
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# The pins stand exactly where release 1.1 put them, so that a later release takes its
+# place in the SoC without a change to the fetch unit's or the pose estimator's wiring.
+# flow/pins.tcl holds them, written from release 1.1's floorplan by scripts/pin_table.tcl.
+# There they were placed in bands: on the west edge, from south to north, the window
+# requests, windows and records, each band sized by its pin count; the results on the east
+# edge between the two record queue pairs; clock, reset and scan in 40 um in the middle of
+# the south edge, clear of the record queue.
+source $project_dir/flow/pins.tcl
 
 write_db $results_dir/floorplan.odb

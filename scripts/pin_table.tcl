@@ -1,0 +1,34 @@
+# Writes the pin table that the floorplan stage reads, from another build's floorplan
+# database: PIN_SOURCE names that database and PIN_TABLE the file to write.
+read_db $::env(PIN_SOURCE)
+set block [ord::get_db_block]
+set units [expr {double([$block getDefUnits])}]
+
+set lines {}
+foreach bterm [$block getBTerms] {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    error "[$bterm getName] has [llength $boxes] pin shapes, where one is expected"
+  }
+  set box [lindex $boxes 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set width [expr {([$box xMax] - [$box xMin]) / $units}]
+  set height [expr {([$box yMax] - [$box yMin]) / $units}]
+  lappend lines [format "place_pin -pin_name {%s} -layer %s -location {%.4f %.4f} -pin_size {%.3f %.3f}" \
+    [$bterm getName] [[$box getTechLayer] getName] $x $y $width $height]
+}
+if {[llength $lines] == 0} {
+  error "no pins in $::env(PIN_SOURCE)"
+}
+
+set table [open $::env(PIN_TABLE) w]
+puts $table "# Written by scripts/pin_table.tcl from the floorplan of release 1.1 (tag v1.1)."
+foreach line [lsort $lines] {
+  puts $table $line
+}
+close $table
+puts "pin_table: [llength $lines] pins"
