@@ -165,6 +165,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # requests, windows and records, each band sized by its pin count; the results on the east
 # edge between the two record queue pairs; clock, reset and scan in 40 um in the middle of
 # the south edge, clear of the record queue.
+# Each pin is made with the exact box of the table, since a centre and a size in microns
+# round one database unit past the die edge on the east side.
+proc pin {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the pin table names $name, which the netlist lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+}
 source $project_dir/flow/pins.tcl
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0 && [[$bterm getNet] getSigType] ne "POWER" && [[$bterm getNet] getSigType] ne "GROUND"} {
+    error "[$bterm getName] is not in the pin table"
+  }
+}
 
 write_db $results_dir/floorplan.odb

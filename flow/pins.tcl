@@ -1,611 +1,611 @@
-# Written by scripts/pin_table.tcl from the floorplan of release 1.1 (tag v1.1).
-place_pin -pin_name {clk} -layer M7 -location {106.2560 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {rec_in_tdata[0]} -layer M6 -location {0.0345 204.5600} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[100]} -layer M4 -location {0.0420 204.5880} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[101]} -layer M4 -location {0.0420 204.6840} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[102]} -layer M4 -location {0.0420 225.5160} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[103]} -layer M4 -location {0.0420 230.1240} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[104]} -layer M6 -location {0.0345 204.6880} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[105]} -layer M4 -location {0.0420 230.3160} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[106]} -layer M4 -location {0.0420 204.7800} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[107]} -layer M6 -location {0.0345 204.8160} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[108]} -layer M4 -location {0.0420 228.3000} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[109]} -layer M4 -location {0.0420 204.8760} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[10]} -layer M6 -location {0.0345 204.9440} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[110]} -layer M4 -location {0.0420 204.9720} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[111]} -layer M4 -location {0.0420 205.0680} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[112]} -layer M6 -location {0.0345 231.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[113]} -layer M6 -location {0.0345 205.0720} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[114]} -layer M4 -location {0.0420 228.0120} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[115]} -layer M6 -location {0.0345 222.8640} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[116]} -layer M4 -location {0.0420 205.7400} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[117]} -layer M4 -location {0.0420 205.3560} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[118]} -layer M4 -location {0.0420 215.5320} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[119]} -layer M4 -location {0.0420 223.7880} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[11]} -layer M4 -location {0.0420 205.1640} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[120]} -layer M6 -location {0.0345 205.2000} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[121]} -layer M4 -location {0.0420 205.2600} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[122]} -layer M6 -location {0.0345 205.3280} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[123]} -layer M4 -location {0.0420 205.4520} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[124]} -layer M6 -location {0.0345 205.4560} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[125]} -layer M4 -location {0.0420 205.5480} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[126]} -layer M6 -location {0.0345 205.5840} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[127]} -layer M6 -location {0.0345 229.7760} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[12]} -layer M4 -location {0.0420 205.6440} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[13]} -layer M6 -location {0.0345 205.7120} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[14]} -layer M4 -location {0.0420 222.7320} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[15]} -layer M6 -location {0.0345 229.0080} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[16]} -layer M4 -location {0.0420 205.8360} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[17]} -layer M6 -location {0.0345 205.8400} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[18]} -layer M4 -location {0.0420 205.9320} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[19]} -layer M6 -location {0.0345 224.2720} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[1]} -layer M6 -location {0.0345 205.9680} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[20]} -layer M4 -location {0.0420 206.0280} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[21]} -layer M6 -location {0.0345 231.5680} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[22]} -layer M6 -location {0.0345 206.0960} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[23]} -layer M4 -location {0.0420 231.5640} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[24]} -layer M4 -location {0.0420 210.1560} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[25]} -layer M4 -location {0.0420 225.1320} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[26]} -layer M4 -location {0.0420 206.1240} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[27]} -layer M4 -location {0.0420 206.6040} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[28]} -layer M4 -location {0.0420 206.2200} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[29]} -layer M6 -location {0.0345 206.2240} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[2]} -layer M4 -location {0.0420 206.3160} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[30]} -layer M4 -location {0.0420 217.0680} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[31]} -layer M4 -location {0.0420 225.4200} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[32]} -layer M6 -location {0.0345 206.3520} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[33]} -layer M4 -location {0.0420 231.8520} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[34]} -layer M4 -location {0.0420 216.0120} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[35]} -layer M4 -location {0.0420 231.3720} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[36]} -layer M6 -location {0.0345 217.6160} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[37]} -layer M4 -location {0.0420 206.4120} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[38]} -layer M6 -location {0.0345 206.4800} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[39]} -layer M4 -location {0.0420 206.5080} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[3]} -layer M6 -location {0.0345 206.6080} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[40]} -layer M6 -location {0.0345 225.0400} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[41]} -layer M4 -location {0.0420 209.8680} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[42]} -layer M4 -location {0.0420 206.7000} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[43]} -layer M4 -location {0.0420 208.4280} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[44]} -layer M4 -location {0.0420 219.5640} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[45]} -layer M6 -location {0.0345 206.7360} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[46]} -layer M6 -location {0.0345 208.0160} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[47]} -layer M4 -location {0.0420 206.7960} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[48]} -layer M4 -location {0.0420 217.3560} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[49]} -layer M6 -location {0.0345 222.2240} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[4]} -layer M6 -location {0.0345 206.8640} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[50]} -layer M4 -location {0.0420 220.9080} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[51]} -layer M4 -location {0.0420 231.4680} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[52]} -layer M6 -location {0.0345 219.5360} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[53]} -layer M4 -location {0.0420 213.6120} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[54]} -layer M4 -location {0.0420 230.4120} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[55]} -layer M4 -location {0.0420 206.8920} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[56]} -layer M6 -location {0.0345 231.8240} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[57]} -layer M4 -location {0.0420 206.9880} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[58]} -layer M6 -location {0.0345 206.9920} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[59]} -layer M4 -location {0.0420 207.0840} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[5]} -layer M6 -location {0.0345 207.1200} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[60]} -layer M4 -location {0.0420 208.2360} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[61]} -layer M4 -location {0.0420 226.3800} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[62]} -layer M6 -location {0.0345 227.7280} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[63]} -layer M6 -location {0.0345 220.9440} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[64]} -layer M4 -location {0.0420 231.9480} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[65]} -layer M6 -location {0.0345 227.9840} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[66]} -layer M6 -location {0.0345 231.6960} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[67]} -layer M4 -location {0.0420 207.1800} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[68]} -layer M6 -location {0.0345 207.2480} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[69]} -layer M6 -location {0.0345 224.4000} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[6]} -layer M4 -location {0.0420 207.2760} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[70]} -layer M4 -location {0.0420 231.6600} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[71]} -layer M4 -location {0.0420 228.3960} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[72]} -layer M6 -location {0.0345 211.2160} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[73]} -layer M6 -location {0.0345 230.2880} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[74]} -layer M4 -location {0.0420 207.3720} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[75]} -layer M4 -location {0.0420 229.9320} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[76]} -layer M6 -location {0.0345 214.0320} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[77]} -layer M6 -location {0.0345 227.3440} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[78]} -layer M4 -location {0.0420 213.0360} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[79]} -layer M6 -location {0.0345 207.3760} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[7]} -layer M4 -location {0.0420 207.4680} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[80]} -layer M6 -location {0.0345 208.2720} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[81]} -layer M4 -location {0.0420 231.7560} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[82]} -layer M6 -location {0.0345 207.5040} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[83]} -layer M4 -location {0.0420 207.5640} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[84]} -layer M6 -location {0.0345 207.6320} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[85]} -layer M4 -location {0.0420 215.0520} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[86]} -layer M6 -location {0.0345 218.7680} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[87]} -layer M4 -location {0.0420 212.1720} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[88]} -layer M4 -location {0.0420 210.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[89]} -layer M4 -location {0.0420 207.6600} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[8]} -layer M4 -location {0.0420 225.2280} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[90]} -layer M4 -location {0.0420 207.7560} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[91]} -layer M6 -location {0.0345 207.7600} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[92]} -layer M6 -location {0.0345 209.1680} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[93]} -layer M4 -location {0.0420 207.8520} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[94]} -layer M6 -location {0.0345 207.8880} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[95]} -layer M6 -location {0.0345 211.7280} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[96]} -layer M4 -location {0.0420 208.7160} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[97]} -layer M6 -location {0.0345 208.9120} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[98]} -layer M6 -location {0.0345 227.4720} -pin_size {0.069 0.032}
-place_pin -pin_name {rec_in_tdata[99]} -layer M4 -location {0.0420 207.9480} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tdata[9]} -layer M4 -location {0.0420 221.1000} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tlast} -layer M4 -location {0.0420 208.0440} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tready} -layer M4 -location {0.0420 208.1400} -pin_size {0.084 0.024}
-place_pin -pin_name {rec_in_tvalid} -layer M6 -location {0.0345 208.1440} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[0]} -layer M4 -location {205.9680 102.0600} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[100]} -layer M4 -location {205.9680 119.8200} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[101]} -layer M6 -location {205.9755 142.0960} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[102]} -layer M4 -location {205.9680 104.6520} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[103]} -layer M4 -location {205.9680 138.1560} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[104]} -layer M4 -location {205.9680 127.5960} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[105]} -layer M4 -location {205.9680 129.9000} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[106]} -layer M4 -location {205.9680 144.3960} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[107]} -layer M4 -location {205.9680 141.6120} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[108]} -layer M4 -location {205.9680 128.7480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[109]} -layer M4 -location {205.9680 140.1720} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[10]} -layer M4 -location {205.9680 100.6200} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[110]} -layer M6 -location {205.9755 131.6000} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[111]} -layer M6 -location {205.9755 112.6560} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[112]} -layer M4 -location {205.9680 133.7400} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[113]} -layer M4 -location {205.9680 121.3560} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[114]} -layer M4 -location {205.9680 113.8680} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[115]} -layer M4 -location {205.9680 108.0120} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[116]} -layer M4 -location {205.9680 126.2520} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[117]} -layer M4 -location {205.9680 130.7640} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[118]} -layer M4 -location {205.9680 117.4200} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[119]} -layer M6 -location {205.9755 114.8320} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[11]} -layer M4 -location {205.9680 109.7400} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[120]} -layer M6 -location {205.9755 136.8480} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[121]} -layer M6 -location {205.9755 116.3680} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[122]} -layer M6 -location {205.9755 110.4800} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[123]} -layer M4 -location {205.9680 144.2040} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[124]} -layer M6 -location {205.9755 103.8240} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[125]} -layer M4 -location {205.9680 134.9880} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[126]} -layer M4 -location {205.9680 141.0360} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[127]} -layer M4 -location {205.9680 107.1480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[12]} -layer M4 -location {205.9680 100.7160} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[13]} -layer M4 -location {205.9680 129.3240} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[14]} -layer M4 -location {205.9680 114.3480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[15]} -layer M6 -location {205.9755 103.1840} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[16]} -layer M6 -location {205.9755 107.1520} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[17]} -layer M4 -location {205.9680 107.7240} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[18]} -layer M4 -location {205.9680 104.2680} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[19]} -layer M4 -location {205.9680 106.0920} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[1]} -layer M6 -location {205.9755 128.1440} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[20]} -layer M4 -location {205.9680 104.5560} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[21]} -layer M4 -location {205.9680 103.2120} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[22]} -layer M4 -location {205.9680 129.2280} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[23]} -layer M4 -location {205.9680 129.4200} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[24]} -layer M6 -location {205.9755 129.2960} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[25]} -layer M6 -location {205.9755 108.0480} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[26]} -layer M4 -location {205.9680 118.2840} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[27]} -layer M6 -location {205.9755 129.1680} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[28]} -layer M6 -location {205.9755 105.1040} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[29]} -layer M4 -location {205.9680 103.9800} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[2]} -layer M4 -location {205.9680 103.1160} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[30]} -layer M6 -location {205.9755 108.5600} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[31]} -layer M4 -location {205.9680 111.9480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[32]} -layer M4 -location {205.9680 110.9880} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[33]} -layer M4 -location {205.9680 110.5080} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[34]} -layer M4 -location {205.9680 105.3240} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[35]} -layer M6 -location {205.9755 108.1760} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[36]} -layer M6 -location {205.9755 103.0560} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[37]} -layer M4 -location {205.9680 106.5720} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[38]} -layer M4 -location {205.9680 106.8600} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[39]} -layer M4 -location {205.9680 104.9400} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[3]} -layer M6 -location {205.9755 128.7840} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[40]} -layer M4 -location {205.9680 104.7480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[41]} -layer M4 -location {205.9680 106.1880} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[42]} -layer M6 -location {205.9755 101.7760} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[43]} -layer M6 -location {205.9755 104.5920} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[44]} -layer M4 -location {205.9680 111.8520} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[45]} -layer M4 -location {205.9680 112.8120} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[46]} -layer M6 -location {205.9755 110.9920} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[47]} -layer M6 -location {205.9755 107.2800} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[48]} -layer M4 -location {205.9680 111.0840} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[49]} -layer M6 -location {205.9755 109.9680} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[4]} -layer M6 -location {205.9755 100.2400} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[50]} -layer M6 -location {205.9755 106.5120} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[51]} -layer M6 -location {205.9755 128.9120} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[52]} -layer M4 -location {205.9680 108.3960} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[53]} -layer M6 -location {205.9755 106.1280} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[54]} -layer M6 -location {205.9755 108.4320} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[55]} -layer M6 -location {205.9755 109.3280} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[56]} -layer M4 -location {205.9680 122.8920} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[57]} -layer M4 -location {205.9680 128.2680} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[58]} -layer M4 -location {205.9680 112.4280} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[59]} -layer M4 -location {205.9680 118.0920} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[5]} -layer M4 -location {205.9680 104.4600} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[60]} -layer M4 -location {205.9680 99.9480} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[61]} -layer M6 -location {205.9755 102.1600} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[62]} -layer M4 -location {205.9680 102.6360} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[63]} -layer M4 -location {205.9680 102.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[64]} -layer M6 -location {205.9755 99.9840} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[65]} -layer M4 -location {205.9680 100.9080} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[66]} -layer M4 -location {205.9680 100.0440} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[67]} -layer M6 -location {205.9755 103.9520} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[68]} -layer M6 -location {205.9755 100.1120} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[69]} -layer M6 -location {205.9755 102.0320} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[6]} -layer M6 -location {205.9755 128.6560} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[70]} -layer M4 -location {205.9680 100.1400} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[71]} -layer M6 -location {205.9755 100.8800} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[72]} -layer M4 -location {205.9680 103.8840} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[73]} -layer M4 -location {205.9680 101.7720} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[74]} -layer M4 -location {205.9680 100.2360} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[75]} -layer M6 -location {205.9755 101.2640} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[76]} -layer M6 -location {205.9755 102.6720} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[77]} -layer M6 -location {205.9755 101.9040} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[78]} -layer M4 -location {205.9680 101.5800} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[79]} -layer M4 -location {205.9680 100.5240} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[7]} -layer M4 -location {205.9680 128.8440} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[80]} -layer M4 -location {205.9680 101.1000} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[81]} -layer M4 -location {205.9680 102.9240} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[82]} -layer M6 -location {205.9755 102.2880} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[83]} -layer M6 -location {205.9755 103.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[84]} -layer M4 -location {205.9680 101.9640} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[85]} -layer M6 -location {205.9755 101.3920} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[86]} -layer M4 -location {205.9680 142.9560} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[87]} -layer M6 -location {205.9755 106.3840} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[88]} -layer M4 -location {205.9680 132.7800} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[89]} -layer M4 -location {205.9680 102.4440} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[8]} -layer M6 -location {205.9755 106.6400} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[90]} -layer M4 -location {205.9680 136.1400} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[91]} -layer M6 -location {205.9755 144.4000} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[92]} -layer M6 -location {205.9755 139.0240} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[93]} -layer M4 -location {205.9680 123.6600} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[94]} -layer M4 -location {205.9680 111.4680} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[95]} -layer M6 -location {205.9755 105.4880} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[96]} -layer M6 -location {205.9755 118.4160} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[97]} -layer M4 -location {205.9680 108.8760} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[98]} -layer M4 -location {205.9680 143.5320} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tdata[99]} -layer M6 -location {205.9755 101.1360} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tdata[9]} -layer M6 -location {205.9755 106.2560} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tlast} -layer M6 -location {205.9755 105.3600} -pin_size {0.069 0.032}
-place_pin -pin_name {res_out_tready} -layer M4 -location {205.9680 105.5160} -pin_size {0.084 0.024}
-place_pin -pin_name {res_out_tvalid} -layer M4 -location {205.9680 105.4200} -pin_size {0.084 0.024}
-place_pin -pin_name {rst_n} -layer M5 -location {89.8680 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_en} -layer M5 -location {105.8040 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[0]} -layer M5 -location {66.4440 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[1]} -layer M7 -location {66.4480 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[2]} -layer M5 -location {66.5400 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[3]} -layer M7 -location {66.5760 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[4]} -layer M5 -location {66.6360 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[5]} -layer M7 -location {66.7040 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[6]} -layer M5 -location {66.7320 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[7]} -layer M5 -location {66.8280 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[0]} -layer M5 -location {105.9000 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[1]} -layer M7 -location {105.8720 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[2]} -layer M5 -location {105.9960 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[3]} -layer M7 -location {106.0000 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[4]} -layer M5 -location {106.0920 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[5]} -layer M7 -location {106.1280 0.0345} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[6]} -layer M5 -location {106.1880 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[7]} -layer M5 -location {106.2840 0.0420} -pin_size {0.024 0.084}
-place_pin -pin_name {win_in_tdata[0]} -layer M4 -location {0.0420 106.1880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[100]} -layer M6 -location {0.0345 126.4800} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[101]} -layer M4 -location {0.0420 126.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[102]} -layer M4 -location {0.0420 127.0200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[103]} -layer M4 -location {0.0420 126.6360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[104]} -layer M4 -location {0.0420 127.5960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[105]} -layer M4 -location {0.0420 127.4040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[106]} -layer M6 -location {0.0345 128.0160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[107]} -layer M4 -location {0.0420 127.8840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[108]} -layer M6 -location {0.0345 128.6560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[109]} -layer M4 -location {0.0420 128.4600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[10]} -layer M4 -location {0.0420 103.8840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[110]} -layer M4 -location {0.0420 129.0360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[111]} -layer M6 -location {0.0345 129.5520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[112]} -layer M4 -location {0.0420 130.0920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[113]} -layer M4 -location {0.0420 129.5160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[114]} -layer M6 -location {0.0345 130.4480} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[115]} -layer M6 -location {0.0345 131.0880} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[116]} -layer M4 -location {0.0420 130.7640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[117]} -layer M4 -location {0.0420 131.3400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[118]} -layer M4 -location {0.0420 131.8200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[119]} -layer M4 -location {0.0420 132.3000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[11]} -layer M4 -location {0.0420 103.9800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[120]} -layer M4 -location {0.0420 132.7800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[121]} -layer M6 -location {0.0345 133.2640} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[122]} -layer M6 -location {0.0345 133.6480} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[123]} -layer M6 -location {0.0345 134.0320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[124]} -layer M6 -location {0.0345 134.4160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[125]} -layer M4 -location {0.0420 134.8920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[126]} -layer M6 -location {0.0345 135.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[127]} -layer M6 -location {0.0345 135.9520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[128]} -layer M4 -location {0.0420 181.3560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[129]} -layer M6 -location {0.0345 181.6480} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[12]} -layer M4 -location {0.0420 104.1720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[130]} -layer M4 -location {0.0420 181.9320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[131]} -layer M4 -location {0.0420 181.6440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[132]} -layer M6 -location {0.0345 182.5440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[133]} -layer M4 -location {0.0420 182.5080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[134]} -layer M6 -location {0.0345 182.0320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[135]} -layer M4 -location {0.0420 182.7960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[136]} -layer M6 -location {0.0345 183.0560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[137]} -layer M4 -location {0.0420 183.5640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[138]} -layer M6 -location {0.0345 183.8240} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[139]} -layer M6 -location {0.0345 183.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[13]} -layer M6 -location {0.0345 104.2080} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[140]} -layer M4 -location {0.0420 183.7560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[141]} -layer M6 -location {0.0345 184.4640} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[142]} -layer M6 -location {0.0345 184.3360} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[143]} -layer M6 -location {0.0345 184.7200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[144]} -layer M4 -location {0.0420 185.1000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[145]} -layer M6 -location {0.0345 185.1040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[146]} -layer M4 -location {0.0420 185.5800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[147]} -layer M6 -location {0.0345 185.8720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[148]} -layer M4 -location {0.0420 185.8680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[149]} -layer M6 -location {0.0345 186.2560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[14]} -layer M4 -location {0.0420 103.5960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[150]} -layer M6 -location {0.0345 186.1280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[151]} -layer M6 -location {0.0345 186.8960} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[152]} -layer M4 -location {0.0420 186.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[153]} -layer M4 -location {0.0420 186.9240} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[154]} -layer M6 -location {0.0345 187.2800} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[155]} -layer M4 -location {0.0420 187.5960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[156]} -layer M4 -location {0.0420 187.6920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[157]} -layer M4 -location {0.0420 187.7880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[158]} -layer M4 -location {0.0420 188.4600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[159]} -layer M6 -location {0.0345 121.8720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[15]} -layer M4 -location {0.0420 105.3240} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[160]} -layer M6 -location {0.0345 188.1760} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[161]} -layer M6 -location {0.0345 189.0720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[162]} -layer M6 -location {0.0345 188.9440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[163]} -layer M4 -location {0.0420 188.3640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[164]} -layer M4 -location {0.0420 189.7080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[165]} -layer M6 -location {0.0345 189.9680} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[166]} -layer M4 -location {0.0420 189.0360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[167]} -layer M6 -location {0.0345 189.5840} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[168]} -layer M4 -location {0.0420 190.4760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[169]} -layer M4 -location {0.0420 190.2840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[16]} -layer M6 -location {0.0345 105.1040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[170]} -layer M4 -location {0.0420 190.1880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[171]} -layer M4 -location {0.0420 190.8600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[172]} -layer M6 -location {0.0345 191.1200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[173]} -layer M4 -location {0.0420 191.3400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[174]} -layer M6 -location {0.0345 191.6320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[175]} -layer M4 -location {0.0420 191.8200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[176]} -layer M4 -location {0.0420 191.5320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[177]} -layer M4 -location {0.0420 192.5880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[178]} -layer M4 -location {0.0420 192.4920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[179]} -layer M6 -location {0.0345 192.5280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[17]} -layer M4 -location {0.0420 105.6120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[180]} -layer M6 -location {0.0345 193.1680} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[181]} -layer M4 -location {0.0420 193.6440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[182]} -layer M4 -location {0.0420 193.1640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[183]} -layer M6 -location {0.0345 193.5520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[184]} -layer M4 -location {0.0420 193.7400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[185]} -layer M6 -location {0.0345 194.5760} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[186]} -layer M4 -location {0.0420 194.4120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[187]} -layer M4 -location {0.0420 194.3160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[188]} -layer M6 -location {0.0345 194.7040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[189]} -layer M4 -location {0.0420 194.9880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[18]} -layer M6 -location {0.0345 105.3600} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[190]} -layer M4 -location {0.0420 195.3720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[191]} -layer M4 -location {0.0420 195.6600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[192]} -layer M6 -location {0.0345 195.3440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[193]} -layer M6 -location {0.0345 195.8560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[194]} -layer M4 -location {0.0420 195.9480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[195]} -layer M6 -location {0.0345 196.6240} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[196]} -layer M4 -location {0.0420 196.6200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[197]} -layer M6 -location {0.0345 196.7520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[198]} -layer M4 -location {0.0420 197.3880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[199]} -layer M4 -location {0.0420 197.0040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[19]} -layer M6 -location {0.0345 105.7440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[1]} -layer M6 -location {0.0345 103.8240} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[200]} -layer M6 -location {0.0345 197.9040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[201]} -layer M6 -location {0.0345 199.1840} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[202]} -layer M6 -location {0.0345 197.5200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[203]} -layer M4 -location {0.0420 199.5960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[204]} -layer M4 -location {0.0420 198.3480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[205]} -layer M4 -location {0.0420 199.2120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[206]} -layer M4 -location {0.0420 199.8840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[207]} -layer M4 -location {0.0420 199.9800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[208]} -layer M6 -location {0.0345 198.4160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[209]} -layer M4 -location {0.0420 201.7080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[20]} -layer M6 -location {0.0345 106.5120} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[210]} -layer M4 -location {0.0420 200.8440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[211]} -layer M4 -location {0.0420 198.1560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[212]} -layer M6 -location {0.0345 200.5920} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[213]} -layer M4 -location {0.0420 201.2280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[214]} -layer M4 -location {0.0420 201.6120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[215]} -layer M4 -location {0.0420 201.1320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[216]} -layer M4 -location {0.0420 201.8040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[217]} -layer M6 -location {0.0345 198.5440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[218]} -layer M4 -location {0.0420 201.5160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[219]} -layer M6 -location {0.0345 202.3840} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[21]} -layer M4 -location {0.0420 106.8600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[220]} -layer M4 -location {0.0420 202.4760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[221]} -layer M4 -location {0.0420 202.8600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[222]} -layer M4 -location {0.0420 202.3800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[223]} -layer M6 -location {0.0345 203.2800} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[224]} -layer M6 -location {0.0345 203.1520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[225]} -layer M4 -location {0.0420 202.5720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[226]} -layer M4 -location {0.0420 202.6680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[227]} -layer M6 -location {0.0345 202.7680} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[228]} -layer M4 -location {0.0420 203.0520} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[229]} -layer M4 -location {0.0420 203.2440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[22]} -layer M6 -location {0.0345 106.2560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[230]} -layer M6 -location {0.0345 203.0240} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[231]} -layer M4 -location {0.0420 203.7240} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[232]} -layer M4 -location {0.0420 204.4920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[233]} -layer M6 -location {0.0345 203.5360} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[234]} -layer M4 -location {0.0420 203.5320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[235]} -layer M4 -location {0.0420 203.4360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[236]} -layer M6 -location {0.0345 203.6640} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[237]} -layer M6 -location {0.0345 203.4080} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[238]} -layer M4 -location {0.0420 203.1480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[239]} -layer M4 -location {0.0420 203.3400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[23]} -layer M4 -location {0.0420 107.1480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[240]} -layer M4 -location {0.0420 202.9560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[241]} -layer M6 -location {0.0345 202.8960} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[242]} -layer M4 -location {0.0420 203.6280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[243]} -layer M6 -location {0.0345 203.7920} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[244]} -layer M4 -location {0.0420 203.8200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[245]} -layer M4 -location {0.0420 203.9160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[246]} -layer M6 -location {0.0345 203.9200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[247]} -layer M4 -location {0.0420 204.0120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[248]} -layer M6 -location {0.0345 204.0480} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[249]} -layer M4 -location {0.0420 204.1080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[24]} -layer M6 -location {0.0345 107.5360} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[250]} -layer M6 -location {0.0345 204.1760} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[251]} -layer M4 -location {0.0420 204.2040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[252]} -layer M4 -location {0.0420 204.3000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[253]} -layer M6 -location {0.0345 204.3040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[254]} -layer M4 -location {0.0420 204.3960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[255]} -layer M6 -location {0.0345 204.4320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[25]} -layer M4 -location {0.0420 107.8200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[26]} -layer M4 -location {0.0420 107.6280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[27]} -layer M4 -location {0.0420 107.5320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[28]} -layer M4 -location {0.0420 108.2040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[29]} -layer M4 -location {0.0420 108.4920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[2]} -layer M6 -location {0.0345 103.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[30]} -layer M6 -location {0.0345 108.5600} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[31]} -layer M6 -location {0.0345 108.9440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[32]} -layer M6 -location {0.0345 108.8160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[33]} -layer M6 -location {0.0345 109.0720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[34]} -layer M6 -location {0.0345 109.7120} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[35]} -layer M6 -location {0.0345 109.4560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[36]} -layer M4 -location {0.0420 109.8360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[37]} -layer M4 -location {0.0420 110.3160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[38]} -layer M6 -location {0.0345 110.3520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[39]} -layer M4 -location {0.0420 110.4120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[3]} -layer M4 -location {0.0420 103.6920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[40]} -layer M4 -location {0.0420 110.7000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[41]} -layer M6 -location {0.0345 110.9920} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[42]} -layer M4 -location {0.0420 111.0840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[43]} -layer M6 -location {0.0345 111.3760} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[44]} -layer M6 -location {0.0345 111.5040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[45]} -layer M4 -location {0.0420 111.8520} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[46]} -layer M6 -location {0.0345 111.8880} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[47]} -layer M4 -location {0.0420 112.3320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[48]} -layer M4 -location {0.0420 112.4280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[49]} -layer M6 -location {0.0345 112.5280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[4]} -layer M4 -location {0.0420 103.7880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[50]} -layer M6 -location {0.0345 112.9120} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[51]} -layer M4 -location {0.0420 112.9080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[52]} -layer M4 -location {0.0420 117.0360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[53]} -layer M6 -location {0.0345 113.5520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[54]} -layer M4 -location {0.0420 113.4840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[55]} -layer M4 -location {0.0420 113.7720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[56]} -layer M4 -location {0.0420 113.9640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[57]} -layer M4 -location {0.0420 117.2280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[58]} -layer M4 -location {0.0420 114.1560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[59]} -layer M4 -location {0.0420 114.4440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[5]} -layer M4 -location {0.0420 103.5000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[60]} -layer M4 -location {0.0420 114.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[61]} -layer M6 -location {0.0345 114.8320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[62]} -layer M4 -location {0.0420 115.0200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[63]} -layer M4 -location {0.0420 115.5000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[64]} -layer M4 -location {0.0420 115.6920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[65]} -layer M4 -location {0.0420 116.0760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[66]} -layer M4 -location {0.0420 116.2680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[67]} -layer M6 -location {0.0345 116.4960} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[68]} -layer M4 -location {0.0420 116.7480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[69]} -layer M6 -location {0.0345 117.3920} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[6]} -layer M6 -location {0.0345 103.6960} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[70]} -layer M4 -location {0.0420 117.7080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[71]} -layer M6 -location {0.0345 117.5200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[72]} -layer M4 -location {0.0420 118.2840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[73]} -layer M4 -location {0.0420 118.4760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[74]} -layer M6 -location {0.0345 118.5440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[75]} -layer M4 -location {0.0420 119.2440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[76]} -layer M4 -location {0.0420 119.4360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[77]} -layer M6 -location {0.0345 119.1840} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[78]} -layer M4 -location {0.0420 120.2040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[79]} -layer M6 -location {0.0345 120.2080} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[7]} -layer M6 -location {0.0345 103.9520} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[80]} -layer M4 -location {0.0420 119.9160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[81]} -layer M6 -location {0.0345 120.4640} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[82]} -layer M6 -location {0.0345 120.7200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[83]} -layer M4 -location {0.0420 121.2600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[84]} -layer M4 -location {0.0420 121.7400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[85]} -layer M4 -location {0.0420 122.4120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[86]} -layer M4 -location {0.0420 123.0840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[87]} -layer M4 -location {0.0420 123.3720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[88]} -layer M4 -location {0.0420 123.5640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[89]} -layer M4 -location {0.0420 123.4680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[8]} -layer M6 -location {0.0345 106.1280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[90]} -layer M4 -location {0.0420 124.2360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[91]} -layer M4 -location {0.0420 124.1400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[92]} -layer M6 -location {0.0345 124.5600} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[93]} -layer M4 -location {0.0420 124.7160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[94]} -layer M6 -location {0.0345 125.0720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[95]} -layer M6 -location {0.0345 124.8160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tdata[96]} -layer M4 -location {0.0420 125.2920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[97]} -layer M4 -location {0.0420 125.5800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[98]} -layer M4 -location {0.0420 125.8680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[99]} -layer M4 -location {0.0420 125.9640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tdata[9]} -layer M6 -location {0.0345 103.5680} -pin_size {0.069 0.032}
-place_pin -pin_name {win_in_tlast} -layer M4 -location {0.0420 120.6840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tready} -layer M4 -location {0.0420 122.7000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tuser[0]} -layer M4 -location {0.0420 122.2200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tuser[1]} -layer M4 -location {0.0420 118.8600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tuser[2]} -layer M4 -location {0.0420 118.1880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tuser[3]} -layer M4 -location {0.0420 117.6120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_in_tvalid} -layer M4 -location {0.0420 120.9720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[0]} -layer M4 -location {0.0420 42.7320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[10]} -layer M6 -location {0.0345 35.7280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[11]} -layer M4 -location {0.0420 37.0680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[12]} -layer M4 -location {0.0420 41.6760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[13]} -layer M4 -location {0.0420 39.1800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[14]} -layer M6 -location {0.0345 42.6400} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[15]} -layer M4 -location {0.0420 42.6360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[16]} -layer M4 -location {0.0420 42.5400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[17]} -layer M6 -location {0.0345 42.5120} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[18]} -layer M4 -location {0.0420 42.4440} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[19]} -layer M6 -location {0.0345 42.3840} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[1]} -layer M4 -location {0.0420 42.3480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[20]} -layer M6 -location {0.0345 42.2560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[21]} -layer M4 -location {0.0420 42.2520} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[22]} -layer M4 -location {0.0420 42.1560} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[23]} -layer M6 -location {0.0345 42.1280} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[24]} -layer M4 -location {0.0420 42.0600} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[25]} -layer M6 -location {0.0345 42.0000} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[26]} -layer M4 -location {0.0420 41.9640} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[27]} -layer M6 -location {0.0345 41.8720} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[28]} -layer M4 -location {0.0420 41.8680} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[29]} -layer M4 -location {0.0420 41.7720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[2]} -layer M6 -location {0.0345 41.7440} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[30]} -layer M6 -location {0.0345 41.6160} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[31]} -layer M4 -location {0.0420 41.5800} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[32]} -layer M6 -location {0.0345 41.4880} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[33]} -layer M4 -location {0.0420 41.4840} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[34]} -layer M4 -location {0.0420 41.3880} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[35]} -layer M6 -location {0.0345 41.3600} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[36]} -layer M4 -location {0.0420 41.2920} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[37]} -layer M6 -location {0.0345 41.2320} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[38]} -layer M4 -location {0.0420 41.1960} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[39]} -layer M6 -location {0.0345 41.1040} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[3]} -layer M4 -location {0.0420 41.1000} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[40]} -layer M4 -location {0.0420 41.0040} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[41]} -layer M6 -location {0.0345 40.9760} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[42]} -layer M4 -location {0.0420 40.9080} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[43]} -layer M6 -location {0.0345 40.8480} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[44]} -layer M4 -location {0.0420 40.8120} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[45]} -layer M6 -location {0.0345 40.7200} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[46]} -layer M4 -location {0.0420 40.7160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[47]} -layer M4 -location {0.0420 40.6200} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[48]} -layer M4 -location {0.0420 25.4520} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[49]} -layer M6 -location {0.0345 25.4880} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[4]} -layer M6 -location {0.0345 40.5920} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[50]} -layer M4 -location {0.0420 25.5480} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[51]} -layer M4 -location {0.0420 25.8360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[52]} -layer M4 -location {0.0420 27.8520} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[53]} -layer M4 -location {0.0420 30.8280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[54]} -layer M6 -location {0.0345 29.4560} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[55]} -layer M4 -location {0.0420 32.0760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[56]} -layer M4 -location {0.0420 33.3240} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[57]} -layer M4 -location {0.0420 34.4760} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[58]} -layer M4 -location {0.0420 38.3160} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[59]} -layer M4 -location {0.0420 40.1400} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[5]} -layer M4 -location {0.0420 40.5240} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[60]} -layer M6 -location {0.0345 39.4400} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[61]} -layer M6 -location {0.0345 40.4640} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[62]} -layer M4 -location {0.0420 39.3720} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[63]} -layer M4 -location {0.0420 40.4280} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[6]} -layer M6 -location {0.0345 40.3360} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_data[7]} -layer M4 -location {0.0420 40.3320} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[8]} -layer M4 -location {0.0420 40.2360} -pin_size {0.084 0.024}
-place_pin -pin_name {win_req_data[9]} -layer M6 -location {0.0345 40.2080} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_ready} -layer M6 -location {0.0345 40.0800} -pin_size {0.069 0.032}
-place_pin -pin_name {win_req_valid} -layer M4 -location {0.0420 40.0440} -pin_size {0.084 0.024}
+# Written by scripts/pin_table.tcl from the floorplan of release 1.1 (tag v1.1), in database units.
+pin {clk} M7 106240 0 106272 69
+pin {rec_in_tdata[0]} M6 0 204544 69 204576
+pin {rec_in_tdata[100]} M4 0 204576 84 204600
+pin {rec_in_tdata[101]} M4 0 204672 84 204696
+pin {rec_in_tdata[102]} M4 0 225504 84 225528
+pin {rec_in_tdata[103]} M4 0 230112 84 230136
+pin {rec_in_tdata[104]} M6 0 204672 69 204704
+pin {rec_in_tdata[105]} M4 0 230304 84 230328
+pin {rec_in_tdata[106]} M4 0 204768 84 204792
+pin {rec_in_tdata[107]} M6 0 204800 69 204832
+pin {rec_in_tdata[108]} M4 0 228288 84 228312
+pin {rec_in_tdata[109]} M4 0 204864 84 204888
+pin {rec_in_tdata[10]} M6 0 204928 69 204960
+pin {rec_in_tdata[110]} M4 0 204960 84 204984
+pin {rec_in_tdata[111]} M4 0 205056 84 205080
+pin {rec_in_tdata[112]} M6 0 231424 69 231456
+pin {rec_in_tdata[113]} M6 0 205056 69 205088
+pin {rec_in_tdata[114]} M4 0 228000 84 228024
+pin {rec_in_tdata[115]} M6 0 222848 69 222880
+pin {rec_in_tdata[116]} M4 0 205728 84 205752
+pin {rec_in_tdata[117]} M4 0 205344 84 205368
+pin {rec_in_tdata[118]} M4 0 215520 84 215544
+pin {rec_in_tdata[119]} M4 0 223776 84 223800
+pin {rec_in_tdata[11]} M4 0 205152 84 205176
+pin {rec_in_tdata[120]} M6 0 205184 69 205216
+pin {rec_in_tdata[121]} M4 0 205248 84 205272
+pin {rec_in_tdata[122]} M6 0 205312 69 205344
+pin {rec_in_tdata[123]} M4 0 205440 84 205464
+pin {rec_in_tdata[124]} M6 0 205440 69 205472
+pin {rec_in_tdata[125]} M4 0 205536 84 205560
+pin {rec_in_tdata[126]} M6 0 205568 69 205600
+pin {rec_in_tdata[127]} M6 0 229760 69 229792
+pin {rec_in_tdata[12]} M4 0 205632 84 205656
+pin {rec_in_tdata[13]} M6 0 205696 69 205728
+pin {rec_in_tdata[14]} M4 0 222720 84 222744
+pin {rec_in_tdata[15]} M6 0 228992 69 229024
+pin {rec_in_tdata[16]} M4 0 205824 84 205848
+pin {rec_in_tdata[17]} M6 0 205824 69 205856
+pin {rec_in_tdata[18]} M4 0 205920 84 205944
+pin {rec_in_tdata[19]} M6 0 224256 69 224288
+pin {rec_in_tdata[1]} M6 0 205952 69 205984
+pin {rec_in_tdata[20]} M4 0 206016 84 206040
+pin {rec_in_tdata[21]} M6 0 231552 69 231584
+pin {rec_in_tdata[22]} M6 0 206080 69 206112
+pin {rec_in_tdata[23]} M4 0 231552 84 231576
+pin {rec_in_tdata[24]} M4 0 210144 84 210168
+pin {rec_in_tdata[25]} M4 0 225120 84 225144
+pin {rec_in_tdata[26]} M4 0 206112 84 206136
+pin {rec_in_tdata[27]} M4 0 206592 84 206616
+pin {rec_in_tdata[28]} M4 0 206208 84 206232
+pin {rec_in_tdata[29]} M6 0 206208 69 206240
+pin {rec_in_tdata[2]} M4 0 206304 84 206328
+pin {rec_in_tdata[30]} M4 0 217056 84 217080
+pin {rec_in_tdata[31]} M4 0 225408 84 225432
+pin {rec_in_tdata[32]} M6 0 206336 69 206368
+pin {rec_in_tdata[33]} M4 0 231840 84 231864
+pin {rec_in_tdata[34]} M4 0 216000 84 216024
+pin {rec_in_tdata[35]} M4 0 231360 84 231384
+pin {rec_in_tdata[36]} M6 0 217600 69 217632
+pin {rec_in_tdata[37]} M4 0 206400 84 206424
+pin {rec_in_tdata[38]} M6 0 206464 69 206496
+pin {rec_in_tdata[39]} M4 0 206496 84 206520
+pin {rec_in_tdata[3]} M6 0 206592 69 206624
+pin {rec_in_tdata[40]} M6 0 225024 69 225056
+pin {rec_in_tdata[41]} M4 0 209856 84 209880
+pin {rec_in_tdata[42]} M4 0 206688 84 206712
+pin {rec_in_tdata[43]} M4 0 208416 84 208440
+pin {rec_in_tdata[44]} M4 0 219552 84 219576
+pin {rec_in_tdata[45]} M6 0 206720 69 206752
+pin {rec_in_tdata[46]} M6 0 208000 69 208032
+pin {rec_in_tdata[47]} M4 0 206784 84 206808
+pin {rec_in_tdata[48]} M4 0 217344 84 217368
+pin {rec_in_tdata[49]} M6 0 222208 69 222240
+pin {rec_in_tdata[4]} M6 0 206848 69 206880
+pin {rec_in_tdata[50]} M4 0 220896 84 220920
+pin {rec_in_tdata[51]} M4 0 231456 84 231480
+pin {rec_in_tdata[52]} M6 0 219520 69 219552
+pin {rec_in_tdata[53]} M4 0 213600 84 213624
+pin {rec_in_tdata[54]} M4 0 230400 84 230424
+pin {rec_in_tdata[55]} M4 0 206880 84 206904
+pin {rec_in_tdata[56]} M6 0 231808 69 231840
+pin {rec_in_tdata[57]} M4 0 206976 84 207000
+pin {rec_in_tdata[58]} M6 0 206976 69 207008
+pin {rec_in_tdata[59]} M4 0 207072 84 207096
+pin {rec_in_tdata[5]} M6 0 207104 69 207136
+pin {rec_in_tdata[60]} M4 0 208224 84 208248
+pin {rec_in_tdata[61]} M4 0 226368 84 226392
+pin {rec_in_tdata[62]} M6 0 227712 69 227744
+pin {rec_in_tdata[63]} M6 0 220928 69 220960
+pin {rec_in_tdata[64]} M4 0 231936 84 231960
+pin {rec_in_tdata[65]} M6 0 227968 69 228000
+pin {rec_in_tdata[66]} M6 0 231680 69 231712
+pin {rec_in_tdata[67]} M4 0 207168 84 207192
+pin {rec_in_tdata[68]} M6 0 207232 69 207264
+pin {rec_in_tdata[69]} M6 0 224384 69 224416
+pin {rec_in_tdata[6]} M4 0 207264 84 207288
+pin {rec_in_tdata[70]} M4 0 231648 84 231672
+pin {rec_in_tdata[71]} M4 0 228384 84 228408
+pin {rec_in_tdata[72]} M6 0 211200 69 211232
+pin {rec_in_tdata[73]} M6 0 230272 69 230304
+pin {rec_in_tdata[74]} M4 0 207360 84 207384
+pin {rec_in_tdata[75]} M4 0 229920 84 229944
+pin {rec_in_tdata[76]} M6 0 214016 69 214048
+pin {rec_in_tdata[77]} M6 0 227328 69 227360
+pin {rec_in_tdata[78]} M4 0 213024 84 213048
+pin {rec_in_tdata[79]} M6 0 207360 69 207392
+pin {rec_in_tdata[7]} M4 0 207456 84 207480
+pin {rec_in_tdata[80]} M6 0 208256 69 208288
+pin {rec_in_tdata[81]} M4 0 231744 84 231768
+pin {rec_in_tdata[82]} M6 0 207488 69 207520
+pin {rec_in_tdata[83]} M4 0 207552 84 207576
+pin {rec_in_tdata[84]} M6 0 207616 69 207648
+pin {rec_in_tdata[85]} M4 0 215040 84 215064
+pin {rec_in_tdata[86]} M6 0 218752 69 218784
+pin {rec_in_tdata[87]} M4 0 212160 84 212184
+pin {rec_in_tdata[88]} M4 0 210816 84 210840
+pin {rec_in_tdata[89]} M4 0 207648 84 207672
+pin {rec_in_tdata[8]} M4 0 225216 84 225240
+pin {rec_in_tdata[90]} M4 0 207744 84 207768
+pin {rec_in_tdata[91]} M6 0 207744 69 207776
+pin {rec_in_tdata[92]} M6 0 209152 69 209184
+pin {rec_in_tdata[93]} M4 0 207840 84 207864
+pin {rec_in_tdata[94]} M6 0 207872 69 207904
+pin {rec_in_tdata[95]} M6 0 211712 69 211744
+pin {rec_in_tdata[96]} M4 0 208704 84 208728
+pin {rec_in_tdata[97]} M6 0 208896 69 208928
+pin {rec_in_tdata[98]} M6 0 227456 69 227488
+pin {rec_in_tdata[99]} M4 0 207936 84 207960
+pin {rec_in_tdata[9]} M4 0 221088 84 221112
+pin {rec_in_tlast} M4 0 208032 84 208056
+pin {rec_in_tready} M4 0 208128 84 208152
+pin {rec_in_tvalid} M6 0 208128 69 208160
+pin {res_out_tdata[0]} M4 205926 102048 206010 102072
+pin {res_out_tdata[100]} M4 205926 119808 206010 119832
+pin {res_out_tdata[101]} M6 205941 142080 206010 142112
+pin {res_out_tdata[102]} M4 205926 104640 206010 104664
+pin {res_out_tdata[103]} M4 205926 138144 206010 138168
+pin {res_out_tdata[104]} M4 205926 127584 206010 127608
+pin {res_out_tdata[105]} M4 205926 129888 206010 129912
+pin {res_out_tdata[106]} M4 205926 144384 206010 144408
+pin {res_out_tdata[107]} M4 205926 141600 206010 141624
+pin {res_out_tdata[108]} M4 205926 128736 206010 128760
+pin {res_out_tdata[109]} M4 205926 140160 206010 140184
+pin {res_out_tdata[10]} M4 205926 100608 206010 100632
+pin {res_out_tdata[110]} M6 205941 131584 206010 131616
+pin {res_out_tdata[111]} M6 205941 112640 206010 112672
+pin {res_out_tdata[112]} M4 205926 133728 206010 133752
+pin {res_out_tdata[113]} M4 205926 121344 206010 121368
+pin {res_out_tdata[114]} M4 205926 113856 206010 113880
+pin {res_out_tdata[115]} M4 205926 108000 206010 108024
+pin {res_out_tdata[116]} M4 205926 126240 206010 126264
+pin {res_out_tdata[117]} M4 205926 130752 206010 130776
+pin {res_out_tdata[118]} M4 205926 117408 206010 117432
+pin {res_out_tdata[119]} M6 205941 114816 206010 114848
+pin {res_out_tdata[11]} M4 205926 109728 206010 109752
+pin {res_out_tdata[120]} M6 205941 136832 206010 136864
+pin {res_out_tdata[121]} M6 205941 116352 206010 116384
+pin {res_out_tdata[122]} M6 205941 110464 206010 110496
+pin {res_out_tdata[123]} M4 205926 144192 206010 144216
+pin {res_out_tdata[124]} M6 205941 103808 206010 103840
+pin {res_out_tdata[125]} M4 205926 134976 206010 135000
+pin {res_out_tdata[126]} M4 205926 141024 206010 141048
+pin {res_out_tdata[127]} M4 205926 107136 206010 107160
+pin {res_out_tdata[12]} M4 205926 100704 206010 100728
+pin {res_out_tdata[13]} M4 205926 129312 206010 129336
+pin {res_out_tdata[14]} M4 205926 114336 206010 114360
+pin {res_out_tdata[15]} M6 205941 103168 206010 103200
+pin {res_out_tdata[16]} M6 205941 107136 206010 107168
+pin {res_out_tdata[17]} M4 205926 107712 206010 107736
+pin {res_out_tdata[18]} M4 205926 104256 206010 104280
+pin {res_out_tdata[19]} M4 205926 106080 206010 106104
+pin {res_out_tdata[1]} M6 205941 128128 206010 128160
+pin {res_out_tdata[20]} M4 205926 104544 206010 104568
+pin {res_out_tdata[21]} M4 205926 103200 206010 103224
+pin {res_out_tdata[22]} M4 205926 129216 206010 129240
+pin {res_out_tdata[23]} M4 205926 129408 206010 129432
+pin {res_out_tdata[24]} M6 205941 129280 206010 129312
+pin {res_out_tdata[25]} M6 205941 108032 206010 108064
+pin {res_out_tdata[26]} M4 205926 118272 206010 118296
+pin {res_out_tdata[27]} M6 205941 129152 206010 129184
+pin {res_out_tdata[28]} M6 205941 105088 206010 105120
+pin {res_out_tdata[29]} M4 205926 103968 206010 103992
+pin {res_out_tdata[2]} M4 205926 103104 206010 103128
+pin {res_out_tdata[30]} M6 205941 108544 206010 108576
+pin {res_out_tdata[31]} M4 205926 111936 206010 111960
+pin {res_out_tdata[32]} M4 205926 110976 206010 111000
+pin {res_out_tdata[33]} M4 205926 110496 206010 110520
+pin {res_out_tdata[34]} M4 205926 105312 206010 105336
+pin {res_out_tdata[35]} M6 205941 108160 206010 108192
+pin {res_out_tdata[36]} M6 205941 103040 206010 103072
+pin {res_out_tdata[37]} M4 205926 106560 206010 106584
+pin {res_out_tdata[38]} M4 205926 106848 206010 106872
+pin {res_out_tdata[39]} M4 205926 104928 206010 104952
+pin {res_out_tdata[3]} M6 205941 128768 206010 128800
+pin {res_out_tdata[40]} M4 205926 104736 206010 104760
+pin {res_out_tdata[41]} M4 205926 106176 206010 106200
+pin {res_out_tdata[42]} M6 205941 101760 206010 101792
+pin {res_out_tdata[43]} M6 205941 104576 206010 104608
+pin {res_out_tdata[44]} M4 205926 111840 206010 111864
+pin {res_out_tdata[45]} M4 205926 112800 206010 112824
+pin {res_out_tdata[46]} M6 205941 110976 206010 111008
+pin {res_out_tdata[47]} M6 205941 107264 206010 107296
+pin {res_out_tdata[48]} M4 205926 111072 206010 111096
+pin {res_out_tdata[49]} M6 205941 109952 206010 109984
+pin {res_out_tdata[4]} M6 205941 100224 206010 100256
+pin {res_out_tdata[50]} M6 205941 106496 206010 106528
+pin {res_out_tdata[51]} M6 205941 128896 206010 128928
+pin {res_out_tdata[52]} M4 205926 108384 206010 108408
+pin {res_out_tdata[53]} M6 205941 106112 206010 106144
+pin {res_out_tdata[54]} M6 205941 108416 206010 108448
+pin {res_out_tdata[55]} M6 205941 109312 206010 109344
+pin {res_out_tdata[56]} M4 205926 122880 206010 122904
+pin {res_out_tdata[57]} M4 205926 128256 206010 128280
+pin {res_out_tdata[58]} M4 205926 112416 206010 112440
+pin {res_out_tdata[59]} M4 205926 118080 206010 118104
+pin {res_out_tdata[5]} M4 205926 104448 206010 104472
+pin {res_out_tdata[60]} M4 205926 99936 206010 99960
+pin {res_out_tdata[61]} M6 205941 102144 206010 102176
+pin {res_out_tdata[62]} M4 205926 102624 206010 102648
+pin {res_out_tdata[63]} M4 205926 102816 206010 102840
+pin {res_out_tdata[64]} M6 205941 99968 206010 100000
+pin {res_out_tdata[65]} M4 205926 100896 206010 100920
+pin {res_out_tdata[66]} M4 205926 100032 206010 100056
+pin {res_out_tdata[67]} M6 205941 103936 206010 103968
+pin {res_out_tdata[68]} M6 205941 100096 206010 100128
+pin {res_out_tdata[69]} M6 205941 102016 206010 102048
+pin {res_out_tdata[6]} M6 205941 128640 206010 128672
+pin {res_out_tdata[70]} M4 205926 100128 206010 100152
+pin {res_out_tdata[71]} M6 205941 100864 206010 100896
+pin {res_out_tdata[72]} M4 205926 103872 206010 103896
+pin {res_out_tdata[73]} M4 205926 101760 206010 101784
+pin {res_out_tdata[74]} M4 205926 100224 206010 100248
+pin {res_out_tdata[75]} M6 205941 101248 206010 101280
+pin {res_out_tdata[76]} M6 205941 102656 206010 102688
+pin {res_out_tdata[77]} M6 205941 101888 206010 101920
+pin {res_out_tdata[78]} M4 205926 101568 206010 101592
+pin {res_out_tdata[79]} M4 205926 100512 206010 100536
+pin {res_out_tdata[7]} M4 205926 128832 206010 128856
+pin {res_out_tdata[80]} M4 205926 101088 206010 101112
+pin {res_out_tdata[81]} M4 205926 102912 206010 102936
+pin {res_out_tdata[82]} M6 205941 102272 206010 102304
+pin {res_out_tdata[83]} M6 205941 103424 206010 103456
+pin {res_out_tdata[84]} M4 205926 101952 206010 101976
+pin {res_out_tdata[85]} M6 205941 101376 206010 101408
+pin {res_out_tdata[86]} M4 205926 142944 206010 142968
+pin {res_out_tdata[87]} M6 205941 106368 206010 106400
+pin {res_out_tdata[88]} M4 205926 132768 206010 132792
+pin {res_out_tdata[89]} M4 205926 102432 206010 102456
+pin {res_out_tdata[8]} M6 205941 106624 206010 106656
+pin {res_out_tdata[90]} M4 205926 136128 206010 136152
+pin {res_out_tdata[91]} M6 205941 144384 206010 144416
+pin {res_out_tdata[92]} M6 205941 139008 206010 139040
+pin {res_out_tdata[93]} M4 205926 123648 206010 123672
+pin {res_out_tdata[94]} M4 205926 111456 206010 111480
+pin {res_out_tdata[95]} M6 205941 105472 206010 105504
+pin {res_out_tdata[96]} M6 205941 118400 206010 118432
+pin {res_out_tdata[97]} M4 205926 108864 206010 108888
+pin {res_out_tdata[98]} M4 205926 143520 206010 143544
+pin {res_out_tdata[99]} M6 205941 101120 206010 101152
+pin {res_out_tdata[9]} M6 205941 106240 206010 106272
+pin {res_out_tlast} M6 205941 105344 206010 105376
+pin {res_out_tready} M4 205926 105504 206010 105528
+pin {res_out_tvalid} M4 205926 105408 206010 105432
+pin {rst_n} M5 89856 0 89880 84
+pin {scan_en} M5 105792 0 105816 84
+pin {scan_in[0]} M5 66432 0 66456 84
+pin {scan_in[1]} M7 66432 0 66464 69
+pin {scan_in[2]} M5 66528 0 66552 84
+pin {scan_in[3]} M7 66560 0 66592 69
+pin {scan_in[4]} M5 66624 0 66648 84
+pin {scan_in[5]} M7 66688 0 66720 69
+pin {scan_in[6]} M5 66720 0 66744 84
+pin {scan_in[7]} M5 66816 0 66840 84
+pin {scan_out[0]} M5 105888 0 105912 84
+pin {scan_out[1]} M7 105856 0 105888 69
+pin {scan_out[2]} M5 105984 0 106008 84
+pin {scan_out[3]} M7 105984 0 106016 69
+pin {scan_out[4]} M5 106080 0 106104 84
+pin {scan_out[5]} M7 106112 0 106144 69
+pin {scan_out[6]} M5 106176 0 106200 84
+pin {scan_out[7]} M5 106272 0 106296 84
+pin {win_in_tdata[0]} M4 0 106176 84 106200
+pin {win_in_tdata[100]} M6 0 126464 69 126496
+pin {win_in_tdata[101]} M4 0 126816 84 126840
+pin {win_in_tdata[102]} M4 0 127008 84 127032
+pin {win_in_tdata[103]} M4 0 126624 84 126648
+pin {win_in_tdata[104]} M4 0 127584 84 127608
+pin {win_in_tdata[105]} M4 0 127392 84 127416
+pin {win_in_tdata[106]} M6 0 128000 69 128032
+pin {win_in_tdata[107]} M4 0 127872 84 127896
+pin {win_in_tdata[108]} M6 0 128640 69 128672
+pin {win_in_tdata[109]} M4 0 128448 84 128472
+pin {win_in_tdata[10]} M4 0 103872 84 103896
+pin {win_in_tdata[110]} M4 0 129024 84 129048
+pin {win_in_tdata[111]} M6 0 129536 69 129568
+pin {win_in_tdata[112]} M4 0 130080 84 130104
+pin {win_in_tdata[113]} M4 0 129504 84 129528
+pin {win_in_tdata[114]} M6 0 130432 69 130464
+pin {win_in_tdata[115]} M6 0 131072 69 131104
+pin {win_in_tdata[116]} M4 0 130752 84 130776
+pin {win_in_tdata[117]} M4 0 131328 84 131352
+pin {win_in_tdata[118]} M4 0 131808 84 131832
+pin {win_in_tdata[119]} M4 0 132288 84 132312
+pin {win_in_tdata[11]} M4 0 103968 84 103992
+pin {win_in_tdata[120]} M4 0 132768 84 132792
+pin {win_in_tdata[121]} M6 0 133248 69 133280
+pin {win_in_tdata[122]} M6 0 133632 69 133664
+pin {win_in_tdata[123]} M6 0 134016 69 134048
+pin {win_in_tdata[124]} M6 0 134400 69 134432
+pin {win_in_tdata[125]} M4 0 134880 84 134904
+pin {win_in_tdata[126]} M6 0 135424 69 135456
+pin {win_in_tdata[127]} M6 0 135936 69 135968
+pin {win_in_tdata[128]} M4 0 181344 84 181368
+pin {win_in_tdata[129]} M6 0 181632 69 181664
+pin {win_in_tdata[12]} M4 0 104160 84 104184
+pin {win_in_tdata[130]} M4 0 181920 84 181944
+pin {win_in_tdata[131]} M4 0 181632 84 181656
+pin {win_in_tdata[132]} M6 0 182528 69 182560
+pin {win_in_tdata[133]} M4 0 182496 84 182520
+pin {win_in_tdata[134]} M6 0 182016 69 182048
+pin {win_in_tdata[135]} M4 0 182784 84 182808
+pin {win_in_tdata[136]} M6 0 183040 69 183072
+pin {win_in_tdata[137]} M4 0 183552 84 183576
+pin {win_in_tdata[138]} M6 0 183808 69 183840
+pin {win_in_tdata[139]} M6 0 183424 69 183456
+pin {win_in_tdata[13]} M6 0 104192 69 104224
+pin {win_in_tdata[140]} M4 0 183744 84 183768
+pin {win_in_tdata[141]} M6 0 184448 69 184480
+pin {win_in_tdata[142]} M6 0 184320 69 184352
+pin {win_in_tdata[143]} M6 0 184704 69 184736
+pin {win_in_tdata[144]} M4 0 185088 84 185112
+pin {win_in_tdata[145]} M6 0 185088 69 185120
+pin {win_in_tdata[146]} M4 0 185568 84 185592
+pin {win_in_tdata[147]} M6 0 185856 69 185888
+pin {win_in_tdata[148]} M4 0 185856 84 185880
+pin {win_in_tdata[149]} M6 0 186240 69 186272
+pin {win_in_tdata[14]} M4 0 103584 84 103608
+pin {win_in_tdata[150]} M6 0 186112 69 186144
+pin {win_in_tdata[151]} M6 0 186880 69 186912
+pin {win_in_tdata[152]} M4 0 186816 84 186840
+pin {win_in_tdata[153]} M4 0 186912 84 186936
+pin {win_in_tdata[154]} M6 0 187264 69 187296
+pin {win_in_tdata[155]} M4 0 187584 84 187608
+pin {win_in_tdata[156]} M4 0 187680 84 187704
+pin {win_in_tdata[157]} M4 0 187776 84 187800
+pin {win_in_tdata[158]} M4 0 188448 84 188472
+pin {win_in_tdata[159]} M6 0 121856 69 121888
+pin {win_in_tdata[15]} M4 0 105312 84 105336
+pin {win_in_tdata[160]} M6 0 188160 69 188192
+pin {win_in_tdata[161]} M6 0 189056 69 189088
+pin {win_in_tdata[162]} M6 0 188928 69 188960
+pin {win_in_tdata[163]} M4 0 188352 84 188376
+pin {win_in_tdata[164]} M4 0 189696 84 189720
+pin {win_in_tdata[165]} M6 0 189952 69 189984
+pin {win_in_tdata[166]} M4 0 189024 84 189048
+pin {win_in_tdata[167]} M6 0 189568 69 189600
+pin {win_in_tdata[168]} M4 0 190464 84 190488
+pin {win_in_tdata[169]} M4 0 190272 84 190296
+pin {win_in_tdata[16]} M6 0 105088 69 105120
+pin {win_in_tdata[170]} M4 0 190176 84 190200
+pin {win_in_tdata[171]} M4 0 190848 84 190872
+pin {win_in_tdata[172]} M6 0 191104 69 191136
+pin {win_in_tdata[173]} M4 0 191328 84 191352
+pin {win_in_tdata[174]} M6 0 191616 69 191648
+pin {win_in_tdata[175]} M4 0 191808 84 191832
+pin {win_in_tdata[176]} M4 0 191520 84 191544
+pin {win_in_tdata[177]} M4 0 192576 84 192600
+pin {win_in_tdata[178]} M4 0 192480 84 192504
+pin {win_in_tdata[179]} M6 0 192512 69 192544
+pin {win_in_tdata[17]} M4 0 105600 84 105624
+pin {win_in_tdata[180]} M6 0 193152 69 193184
+pin {win_in_tdata[181]} M4 0 193632 84 193656
+pin {win_in_tdata[182]} M4 0 193152 84 193176
+pin {win_in_tdata[183]} M6 0 193536 69 193568
+pin {win_in_tdata[184]} M4 0 193728 84 193752
+pin {win_in_tdata[185]} M6 0 194560 69 194592
+pin {win_in_tdata[186]} M4 0 194400 84 194424
+pin {win_in_tdata[187]} M4 0 194304 84 194328
+pin {win_in_tdata[188]} M6 0 194688 69 194720
+pin {win_in_tdata[189]} M4 0 194976 84 195000
+pin {win_in_tdata[18]} M6 0 105344 69 105376
+pin {win_in_tdata[190]} M4 0 195360 84 195384
+pin {win_in_tdata[191]} M4 0 195648 84 195672
+pin {win_in_tdata[192]} M6 0 195328 69 195360
+pin {win_in_tdata[193]} M6 0 195840 69 195872
+pin {win_in_tdata[194]} M4 0 195936 84 195960
+pin {win_in_tdata[195]} M6 0 196608 69 196640
+pin {win_in_tdata[196]} M4 0 196608 84 196632
+pin {win_in_tdata[197]} M6 0 196736 69 196768
+pin {win_in_tdata[198]} M4 0 197376 84 197400
+pin {win_in_tdata[199]} M4 0 196992 84 197016
+pin {win_in_tdata[19]} M6 0 105728 69 105760
+pin {win_in_tdata[1]} M6 0 103808 69 103840
+pin {win_in_tdata[200]} M6 0 197888 69 197920
+pin {win_in_tdata[201]} M6 0 199168 69 199200
+pin {win_in_tdata[202]} M6 0 197504 69 197536
+pin {win_in_tdata[203]} M4 0 199584 84 199608
+pin {win_in_tdata[204]} M4 0 198336 84 198360
+pin {win_in_tdata[205]} M4 0 199200 84 199224
+pin {win_in_tdata[206]} M4 0 199872 84 199896
+pin {win_in_tdata[207]} M4 0 199968 84 199992
+pin {win_in_tdata[208]} M6 0 198400 69 198432
+pin {win_in_tdata[209]} M4 0 201696 84 201720
+pin {win_in_tdata[20]} M6 0 106496 69 106528
+pin {win_in_tdata[210]} M4 0 200832 84 200856
+pin {win_in_tdata[211]} M4 0 198144 84 198168
+pin {win_in_tdata[212]} M6 0 200576 69 200608
+pin {win_in_tdata[213]} M4 0 201216 84 201240
+pin {win_in_tdata[214]} M4 0 201600 84 201624
+pin {win_in_tdata[215]} M4 0 201120 84 201144
+pin {win_in_tdata[216]} M4 0 201792 84 201816
+pin {win_in_tdata[217]} M6 0 198528 69 198560
+pin {win_in_tdata[218]} M4 0 201504 84 201528
+pin {win_in_tdata[219]} M6 0 202368 69 202400
+pin {win_in_tdata[21]} M4 0 106848 84 106872
+pin {win_in_tdata[220]} M4 0 202464 84 202488
+pin {win_in_tdata[221]} M4 0 202848 84 202872
+pin {win_in_tdata[222]} M4 0 202368 84 202392
+pin {win_in_tdata[223]} M6 0 203264 69 203296
+pin {win_in_tdata[224]} M6 0 203136 69 203168
+pin {win_in_tdata[225]} M4 0 202560 84 202584
+pin {win_in_tdata[226]} M4 0 202656 84 202680
+pin {win_in_tdata[227]} M6 0 202752 69 202784
+pin {win_in_tdata[228]} M4 0 203040 84 203064
+pin {win_in_tdata[229]} M4 0 203232 84 203256
+pin {win_in_tdata[22]} M6 0 106240 69 106272
+pin {win_in_tdata[230]} M6 0 203008 69 203040
+pin {win_in_tdata[231]} M4 0 203712 84 203736
+pin {win_in_tdata[232]} M4 0 204480 84 204504
+pin {win_in_tdata[233]} M6 0 203520 69 203552
+pin {win_in_tdata[234]} M4 0 203520 84 203544
+pin {win_in_tdata[235]} M4 0 203424 84 203448
+pin {win_in_tdata[236]} M6 0 203648 69 203680
+pin {win_in_tdata[237]} M6 0 203392 69 203424
+pin {win_in_tdata[238]} M4 0 203136 84 203160
+pin {win_in_tdata[239]} M4 0 203328 84 203352
+pin {win_in_tdata[23]} M4 0 107136 84 107160
+pin {win_in_tdata[240]} M4 0 202944 84 202968
+pin {win_in_tdata[241]} M6 0 202880 69 202912
+pin {win_in_tdata[242]} M4 0 203616 84 203640
+pin {win_in_tdata[243]} M6 0 203776 69 203808
+pin {win_in_tdata[244]} M4 0 203808 84 203832
+pin {win_in_tdata[245]} M4 0 203904 84 203928
+pin {win_in_tdata[246]} M6 0 203904 69 203936
+pin {win_in_tdata[247]} M4 0 204000 84 204024
+pin {win_in_tdata[248]} M6 0 204032 69 204064
+pin {win_in_tdata[249]} M4 0 204096 84 204120
+pin {win_in_tdata[24]} M6 0 107520 69 107552
+pin {win_in_tdata[250]} M6 0 204160 69 204192
+pin {win_in_tdata[251]} M4 0 204192 84 204216
+pin {win_in_tdata[252]} M4 0 204288 84 204312
+pin {win_in_tdata[253]} M6 0 204288 69 204320
+pin {win_in_tdata[254]} M4 0 204384 84 204408
+pin {win_in_tdata[255]} M6 0 204416 69 204448
+pin {win_in_tdata[25]} M4 0 107808 84 107832
+pin {win_in_tdata[26]} M4 0 107616 84 107640
+pin {win_in_tdata[27]} M4 0 107520 84 107544
+pin {win_in_tdata[28]} M4 0 108192 84 108216
+pin {win_in_tdata[29]} M4 0 108480 84 108504
+pin {win_in_tdata[2]} M6 0 103424 69 103456
+pin {win_in_tdata[30]} M6 0 108544 69 108576
+pin {win_in_tdata[31]} M6 0 108928 69 108960
+pin {win_in_tdata[32]} M6 0 108800 69 108832
+pin {win_in_tdata[33]} M6 0 109056 69 109088
+pin {win_in_tdata[34]} M6 0 109696 69 109728
+pin {win_in_tdata[35]} M6 0 109440 69 109472
+pin {win_in_tdata[36]} M4 0 109824 84 109848
+pin {win_in_tdata[37]} M4 0 110304 84 110328
+pin {win_in_tdata[38]} M6 0 110336 69 110368
+pin {win_in_tdata[39]} M4 0 110400 84 110424
+pin {win_in_tdata[3]} M4 0 103680 84 103704
+pin {win_in_tdata[40]} M4 0 110688 84 110712
+pin {win_in_tdata[41]} M6 0 110976 69 111008
+pin {win_in_tdata[42]} M4 0 111072 84 111096
+pin {win_in_tdata[43]} M6 0 111360 69 111392
+pin {win_in_tdata[44]} M6 0 111488 69 111520
+pin {win_in_tdata[45]} M4 0 111840 84 111864
+pin {win_in_tdata[46]} M6 0 111872 69 111904
+pin {win_in_tdata[47]} M4 0 112320 84 112344
+pin {win_in_tdata[48]} M4 0 112416 84 112440
+pin {win_in_tdata[49]} M6 0 112512 69 112544
+pin {win_in_tdata[4]} M4 0 103776 84 103800
+pin {win_in_tdata[50]} M6 0 112896 69 112928
+pin {win_in_tdata[51]} M4 0 112896 84 112920
+pin {win_in_tdata[52]} M4 0 117024 84 117048
+pin {win_in_tdata[53]} M6 0 113536 69 113568
+pin {win_in_tdata[54]} M4 0 113472 84 113496
+pin {win_in_tdata[55]} M4 0 113760 84 113784
+pin {win_in_tdata[56]} M4 0 113952 84 113976
+pin {win_in_tdata[57]} M4 0 117216 84 117240
+pin {win_in_tdata[58]} M4 0 114144 84 114168
+pin {win_in_tdata[59]} M4 0 114432 84 114456
+pin {win_in_tdata[5]} M4 0 103488 84 103512
+pin {win_in_tdata[60]} M4 0 114816 84 114840
+pin {win_in_tdata[61]} M6 0 114816 69 114848
+pin {win_in_tdata[62]} M4 0 115008 84 115032
+pin {win_in_tdata[63]} M4 0 115488 84 115512
+pin {win_in_tdata[64]} M4 0 115680 84 115704
+pin {win_in_tdata[65]} M4 0 116064 84 116088
+pin {win_in_tdata[66]} M4 0 116256 84 116280
+pin {win_in_tdata[67]} M6 0 116480 69 116512
+pin {win_in_tdata[68]} M4 0 116736 84 116760
+pin {win_in_tdata[69]} M6 0 117376 69 117408
+pin {win_in_tdata[6]} M6 0 103680 69 103712
+pin {win_in_tdata[70]} M4 0 117696 84 117720
+pin {win_in_tdata[71]} M6 0 117504 69 117536
+pin {win_in_tdata[72]} M4 0 118272 84 118296
+pin {win_in_tdata[73]} M4 0 118464 84 118488
+pin {win_in_tdata[74]} M6 0 118528 69 118560
+pin {win_in_tdata[75]} M4 0 119232 84 119256
+pin {win_in_tdata[76]} M4 0 119424 84 119448
+pin {win_in_tdata[77]} M6 0 119168 69 119200
+pin {win_in_tdata[78]} M4 0 120192 84 120216
+pin {win_in_tdata[79]} M6 0 120192 69 120224
+pin {win_in_tdata[7]} M6 0 103936 69 103968
+pin {win_in_tdata[80]} M4 0 119904 84 119928
+pin {win_in_tdata[81]} M6 0 120448 69 120480
+pin {win_in_tdata[82]} M6 0 120704 69 120736
+pin {win_in_tdata[83]} M4 0 121248 84 121272
+pin {win_in_tdata[84]} M4 0 121728 84 121752
+pin {win_in_tdata[85]} M4 0 122400 84 122424
+pin {win_in_tdata[86]} M4 0 123072 84 123096
+pin {win_in_tdata[87]} M4 0 123360 84 123384
+pin {win_in_tdata[88]} M4 0 123552 84 123576
+pin {win_in_tdata[89]} M4 0 123456 84 123480
+pin {win_in_tdata[8]} M6 0 106112 69 106144
+pin {win_in_tdata[90]} M4 0 124224 84 124248
+pin {win_in_tdata[91]} M4 0 124128 84 124152
+pin {win_in_tdata[92]} M6 0 124544 69 124576
+pin {win_in_tdata[93]} M4 0 124704 84 124728
+pin {win_in_tdata[94]} M6 0 125056 69 125088
+pin {win_in_tdata[95]} M6 0 124800 69 124832
+pin {win_in_tdata[96]} M4 0 125280 84 125304
+pin {win_in_tdata[97]} M4 0 125568 84 125592
+pin {win_in_tdata[98]} M4 0 125856 84 125880
+pin {win_in_tdata[99]} M4 0 125952 84 125976
+pin {win_in_tdata[9]} M6 0 103552 69 103584
+pin {win_in_tlast} M4 0 120672 84 120696
+pin {win_in_tready} M4 0 122688 84 122712
+pin {win_in_tuser[0]} M4 0 122208 84 122232
+pin {win_in_tuser[1]} M4 0 118848 84 118872
+pin {win_in_tuser[2]} M4 0 118176 84 118200
+pin {win_in_tuser[3]} M4 0 117600 84 117624
+pin {win_in_tvalid} M4 0 120960 84 120984
+pin {win_req_data[0]} M4 0 42720 84 42744
+pin {win_req_data[10]} M6 0 35712 69 35744
+pin {win_req_data[11]} M4 0 37056 84 37080
+pin {win_req_data[12]} M4 0 41664 84 41688
+pin {win_req_data[13]} M4 0 39168 84 39192
+pin {win_req_data[14]} M6 0 42624 69 42656
+pin {win_req_data[15]} M4 0 42624 84 42648
+pin {win_req_data[16]} M4 0 42528 84 42552
+pin {win_req_data[17]} M6 0 42496 69 42528
+pin {win_req_data[18]} M4 0 42432 84 42456
+pin {win_req_data[19]} M6 0 42368 69 42400
+pin {win_req_data[1]} M4 0 42336 84 42360
+pin {win_req_data[20]} M6 0 42240 69 42272
+pin {win_req_data[21]} M4 0 42240 84 42264
+pin {win_req_data[22]} M4 0 42144 84 42168
+pin {win_req_data[23]} M6 0 42112 69 42144
+pin {win_req_data[24]} M4 0 42048 84 42072
+pin {win_req_data[25]} M6 0 41984 69 42016
+pin {win_req_data[26]} M4 0 41952 84 41976
+pin {win_req_data[27]} M6 0 41856 69 41888
+pin {win_req_data[28]} M4 0 41856 84 41880
+pin {win_req_data[29]} M4 0 41760 84 41784
+pin {win_req_data[2]} M6 0 41728 69 41760
+pin {win_req_data[30]} M6 0 41600 69 41632
+pin {win_req_data[31]} M4 0 41568 84 41592
+pin {win_req_data[32]} M6 0 41472 69 41504
+pin {win_req_data[33]} M4 0 41472 84 41496
+pin {win_req_data[34]} M4 0 41376 84 41400
+pin {win_req_data[35]} M6 0 41344 69 41376
+pin {win_req_data[36]} M4 0 41280 84 41304
+pin {win_req_data[37]} M6 0 41216 69 41248
+pin {win_req_data[38]} M4 0 41184 84 41208
+pin {win_req_data[39]} M6 0 41088 69 41120
+pin {win_req_data[3]} M4 0 41088 84 41112
+pin {win_req_data[40]} M4 0 40992 84 41016
+pin {win_req_data[41]} M6 0 40960 69 40992
+pin {win_req_data[42]} M4 0 40896 84 40920
+pin {win_req_data[43]} M6 0 40832 69 40864
+pin {win_req_data[44]} M4 0 40800 84 40824
+pin {win_req_data[45]} M6 0 40704 69 40736
+pin {win_req_data[46]} M4 0 40704 84 40728
+pin {win_req_data[47]} M4 0 40608 84 40632
+pin {win_req_data[48]} M4 0 25440 84 25464
+pin {win_req_data[49]} M6 0 25472 69 25504
+pin {win_req_data[4]} M6 0 40576 69 40608
+pin {win_req_data[50]} M4 0 25536 84 25560
+pin {win_req_data[51]} M4 0 25824 84 25848
+pin {win_req_data[52]} M4 0 27840 84 27864
+pin {win_req_data[53]} M4 0 30816 84 30840
+pin {win_req_data[54]} M6 0 29440 69 29472
+pin {win_req_data[55]} M4 0 32064 84 32088
+pin {win_req_data[56]} M4 0 33312 84 33336
+pin {win_req_data[57]} M4 0 34464 84 34488
+pin {win_req_data[58]} M4 0 38304 84 38328
+pin {win_req_data[59]} M4 0 40128 84 40152
+pin {win_req_data[5]} M4 0 40512 84 40536
+pin {win_req_data[60]} M6 0 39424 69 39456
+pin {win_req_data[61]} M6 0 40448 69 40480
+pin {win_req_data[62]} M4 0 39360 84 39384
+pin {win_req_data[63]} M4 0 40416 84 40440
+pin {win_req_data[6]} M6 0 40320 69 40352
+pin {win_req_data[7]} M4 0 40320 84 40344
+pin {win_req_data[8]} M4 0 40224 84 40248
+pin {win_req_data[9]} M6 0 40192 69 40224
+pin {win_req_ready} M6 0 40064 69 40096
+pin {win_req_valid} M4 0 40032 84 40056

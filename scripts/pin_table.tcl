@@ -2,8 +2,6 @@
 # database: PIN_SOURCE names that database and PIN_TABLE the file to write.
 read_db $::env(PIN_SOURCE)
 set block [ord::get_db_block]
-set units [expr {double([$block getDefUnits])}]
-
 set lines {}
 foreach bterm [$block getBTerms] {
   set boxes {}
@@ -14,19 +12,15 @@ foreach bterm [$block getBTerms] {
     error "[$bterm getName] has [llength $boxes] pin shapes, where one is expected"
   }
   set box [lindex $boxes 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  set width [expr {([$box xMax] - [$box xMin]) / $units}]
-  set height [expr {([$box yMax] - [$box yMin]) / $units}]
-  lappend lines [format "place_pin -pin_name {%s} -layer %s -location {%.4f %.4f} -pin_size {%.3f %.3f}" \
-    [$bterm getName] [[$box getTechLayer] getName] $x $y $width $height]
+  lappend lines [format "pin {%s} %s %d %d %d %d" [$bterm getName] [[$box getTechLayer] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {[llength $lines] == 0} {
   error "no pins in $::env(PIN_SOURCE)"
 }
 
 set table [open $::env(PIN_TABLE) w]
-puts $table "# Written by scripts/pin_table.tcl from the floorplan of release 1.1 (tag v1.1)."
+puts $table "# Written by scripts/pin_table.tcl from the floorplan of release 1.1 (tag v1.1), in database units."
 foreach line [lsort $lines] {
   puts $table $line
 }
