@@ -154,6 +154,51 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - 0 router; deck passes (312 of 609 windows over four draws); 30 checks pass
      - 32,325 with macros (57%)
+   * - gating trial, SRAM clocks only (runs/gating-trials.rst)
+     - trial on e447f35
+     - final
+     - 0 (worst path +30.3)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router; 58.9 mW (sign-off)
+     - 32,421 with macros (57%)
+   * - gating trial, all planned gates
+     - trial on e447f35
+     - final
+     - 0 (worst path +28.3)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router; 48.0 mW (sign-off)
+     - 32,113 with macros (56%)
+   * - gating trial, ECO on OpenROAD's extraction, 8 ps margin
+     - trial on b7ba897
+     - final
+     - +39.0 (SS, sign-off)
+     - 0
+     - -9.7 (FF, sign-off, ports into the gated port registers)
+     - 0
+     - 0 router
+     - 32,117 with macros (56%)
+   * - release 1.2 candidate: ``make backend`` at 8 threads, ``--record`` run
+     - a70bd5c
+     - final, GDS, views, sign-off ``--only``
+     - +40.4 (SS, sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0 router
+     - 32,252 with macros (57%)
+   * - release 1.2 layout: ``make backend`` at 8 threads, pins of release 1.1
+     - 5ed46fd
+     - final, GDS, views
+     - 0 (worst path +42.4, flow)
+     - 0
+     - +8.1 (FF, flow)
+     - 0
+     - 0 router
+     - 32,280 with macros (57%)
 
 Records
 -------
@@ -181,6 +226,12 @@ Records
   checkout with the release bars, SIGNOFF PASS.
 - closure.rst, section "Padding by the repair": the hold repair that mends
   only the ends that miss, 5,896 to 2,450 hold cells.
+- power-1.1.rst: the power of release 1.1 by unit and by part, on the
+  workload and idle, the unit gates' open shares, the register groups' load
+  shares and the SRAM accesses, measured before release 1.2 was planned.
+- gating-trials.rst: the trial layouts of release 1.2's clock gates, the
+  SRAM gates' place on the clock tree, the port registers' gates dropped
+  for hold, and the hold correlation with the sign-off command.
 - signoff.csv: the main figures of the closing layout, written by the
   sign-off command's ``--record`` option in a run of its own on the layout
   of 8aec38b (before that, of f46436e); later runs and the release are
