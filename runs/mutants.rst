@@ -158,3 +158,25 @@ The figures are 26 of 30 over all modules and 18 of 20 in control logic,
 as in the last whole run, and the survivors are the same six: 9, 14, 16,
 22, 91 and 97. No survivor is caught now. An earlier run at -j 4 on
 ac4dc9a gave the same figures and survivors.
+
+Release 1.2
+-----------
+
+The clock gates of release 1.2 rewrote the peak unit's line buffer as one
+register per entry, and the draw, which follows each expression's own text,
+then took ``u_peak.g_line[21].score[14]`` stuck at 0 in place of one of
+release 1.1's caught mutants. No case put a peak at dx 21 with an upper
+neighbour above one half, so it survived, and the run of a79962b's RTL gave
+25 of 30 over all modules::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+  survivor 18 (all): rtl/ftm_peak.sv:211: u_peak.g_line[21].score[14] stuck at 0
+
+The case ``peaks`` (169cbbd) puts a smooth peak at every inner offset of a
+line, and its run ``+test=directed +cases=peaks`` fails on that mutant. With
+it, ``signoff run signoff/ftm.toml --only design,bench,coverage,mutants
+-j 4`` gave 26 of 30 and 18 of 20 again, and the survivors are release
+1.1's six under new numbers: 9, 14, 16, 23, 91 and 97 (22 became 23). The
+draw took no gate enable of release 1.2; one mutant on a gate's test enable
+was set aside by the command's rule for changes that show only in scan
+mode.
