@@ -4,9 +4,11 @@ Integration notes
 Menkalinan-FTM is delivered as one flat hardened block, ``ftm``, with one
 instance in the SoC. It is built for 1.06 GHz (0.943 ns) at SS and holds
 eight SRAM macros of the kit. We wrote these notes for the SoC team that
-places it. Every figure from a run names that run. Most come from the
-release 1.1 run of commit 8d12771 (runs/release-1.1.rst) and from that run's
-build folder.
+places it. Every figure from a run names that run. Release 1.2 replaces
+release 1.1 (8d12771, tag ``v1.1``) with the same outline, the same pins and
+the same port budgets, and adds clock gates that cut its power (Power).
+Figures come from the release 1.2 build of commit 0f36cb6 unless they say
+otherwise.
 
 Outline and pins
 ----------------
@@ -24,7 +26,9 @@ edge, and keeps the south pins in a 40 um window between the west edge and
 the record queue. Coordinates below are in um from the die's south-west
 corner. The bands are those of the floorplan log and the pin spans those of
 the LEF, both from the build of adaa705, whose pins the builds of a61c899
-and 8d12771 place identically.
+and 8d12771 place identically. Release 1.2 takes every pin from release
+1.1's floorplan (flow/pins.tcl), so its LEF gives each of the 612 pins the
+same layer and rectangle as release 1.1's.
 
 ========================== ===== ===== ======= ====================== ==================
 Interface                  Pins  Edge  Layers  Band                   Pins in the LEF
@@ -36,8 +40,11 @@ Interface                  Pins  Edge  Layers  Band                   Pins in th
 ``clk``, ``rst_n``, scan   19    south M5, M7  x 66.38 to 106.38      x 66.4 to 106.3
 ========================== ===== ===== ======= ====================== ==================
 
-The pin placer can move pins inside their bands when the block is rebuilt,
-so the SoC should route to the LEF of the build that it receives.
+A first build of release 1.2 let the pin placer follow the new netlist: it
+kept every pin on its edge and in its band but reordered 581 of them (up to
+68 um for ``win_in_tdata``) and moved ``clk`` from M7 to M5. The pins are
+now fixed by the table instead, and the release 1.2 LEF differs from
+release 1.1's in no pin.
 
 Signals inside the block use M1 to M7. M8 and M9 carry the power mesh alone.
 The LEF obstructs M1 to M7 over the whole die and the M8 straps one by one,
@@ -72,27 +79,31 @@ new check against the Liberty model.
 
 The SoC's registers at the other end of these paths must be clocked at the
 block's mean arrival, or the difference comes out of the budget. In the
-release 1.1 run:
+release 1.2 build (clock report of 5ed46fd's layout, and the release run):
 
 ============================================== ========= ========= =========
 Figure (func)                                  SS        TT        FF
 ============================================== ========= ========= =========
-mean clock arrival at the registers            347 ps    260 ps    211 ps
-worst of the 1,008 port registers off the mean 15.9 ps   11.0 ps   13.7 ps
-worst setup slack                              +33.5 ps  +161.0 ps +221.9 ps
-worst hold slack                               +15.8 ps  +7.0 ps   +1.0 ps
+mean clock arrival at the registers            342 ps    pending   209 ps
+worst of the 1,007 port registers off the mean 12.8 ps   pending   9.7 ps
+worst setup slack                              +42.6 ps  +156.5 ps +220.5 ps
+worst hold slack                               +16.3 ps  +12.4 ps  +7.2 ps
 ============================================== ========= ========= =========
 
 The sign-off holds every port register within 5% of the period (47.2 ps) of
-the mean.
+the mean. At release 1.1 the mean arrival was 347, 260 and 211 ps, and the
+worst hold +15.8, +7.0 and +1.0 ps.
 
-Hold inside the block is thin at FF. The hold repair mends only the ends
-that miss its margin, and the ECO keeps 6 ps on the flow's own extraction,
-which the sign-off command's extraction reads as +1.0 ps on the worst path,
-a scan hop (runs/closure.rst). The flat timing of a top, with the block's
-netlist and SPEF, can read hold inside a block a few ps worse than the block
-alone, so the SoC should time hold flat at FF and be ready to mend a few
-paths inside the block, or ask for a build with a larger ECO margin.
+Hold inside the block is repaired on the same extraction as the sign-off
+command's: the ECO and final stages have OpenROAD extract the wires from the
+DEF with the cut resistances and rule model that the sign-off uses, which
+gave the same SPEF as the sign-off command's on the release 1.1 layout
+(runs/gating-trials.rst). The ECO repairs every end under 8 ps at FF. Of
+those, about 2 ps cover the port budgets, which count from a register near
+the mean that each timing session picks for itself, and the rest cover the
+SoC's flat timing, which can read hold inside a block a few ps worse than
+the block alone. The SoC should still time the block flat at FF, but it
+should not need to mend paths inside it.
 
 Clock, reset and modes
 ----------------------
@@ -108,7 +119,9 @@ shift  10 ns     free        scan shift at 100 MHz, with shift and capture
 ====== ========= =========== =================================================
 
 The rotation unit, predictor, warp, correlator and normalizer sit behind
-clock gates whose test enable is ``scan_en``, so every gate is open in shift.
+clock gates, and from release 1.2 so do 41 register groups and the eight
+SRAMs (54 gates in all, doc/plan.rst, Clock gating). Every gate's test
+enable is ``scan_en``, so every gate is open in shift.
 
 ``rst_n`` is synchronous and active low, and it is timed like a west input
 with a 380 ps budget. The SoC must therefore drive it from a register on the
@@ -129,8 +142,9 @@ E+2 to F+2    ``rec_in_tready``, ``win_in_tready``, ``win_req_valid`` and
 F+3           The first transfer after reset can happen.
 ============= ================================================================
 
-Control and port registers take their reset values at edge E+2 and hold them
-through F+1. Datapath registers are not reset. A pulse of one cycle is
+Control registers, the valid flags of the port registers among them, take
+their reset values at edge E+2 and hold them through F+1. Datapath
+registers, the port registers' data among them, are not reset. A pulse of one cycle is
 enough, and it loses every packet, record, window, request and result in
 flight. The first window request after reset leaves only once a whole record
 has been taken and predicted.
@@ -210,28 +224,44 @@ The SoC gives the block 2% of the supply on each rail (14 mV at TT's
 down to those pins is outside that share. The analysis is static, with ideal
 supplies at the M9 pins, on the workload's power plus 2.0 mW for each
 ``fakeram_256x128`` and 2.5 mW for each ``fakeram7_64x256``. In the
-release 1.1 run:
+release 1.2 run (release 1.1: 1.93% on VDD, 1.53% on VSS):
 
-====== ======= ============== =====================
-Rail   Drop    Of the supply  Left of the 2% share
-====== ======= ============== =====================
-VDD    13.5 mV 1.93%          0.07% (0.5 mV)
-VSS    10.7 mV 1.53%          0.47% (3.3 mV)
-====== ======= ============== =====================
+The drop check of the release run had not finished when this was written.
 
-Power on the bench's workload run, in func at TT, from the same sign-off:
+Power on the bench's workload run, in func at TT, from the sign-off command
+(release run of 0f36cb6, and release 1.1 for comparison):
 
-============ =======
-Part         Power
-============ =======
-macros       41.9 mW
-registers    19.1 mW
-logic        12.9 mW
-clock tree   9.9 mW
-total        83.8 mW
-============ =======
+==================================== ============= =============
+Part                                 Release 1.1   Release 1.2
+==================================== ============= =============
+SRAMs, the specification's figure    18.0 mW       18.0 mW
+SRAMs, their timing views            23.9 mW       1.3 mW
+registers                            19.1 mW       11.1 mW
+logic                                12.9 mW       12.8 mW
+clock tree                           9.9 mW        6.1 mW
+total                                83.8 mW       49.3 mW
+==================================== ============= =============
 
-Leakage makes up 1.3 mW of the total.
+Leakage makes up about 1.3 mW of each total. The SRAMs' timing views charge
+2.85 mW each for a running clock; release 1.2 stops each SRAM's clock on
+cycles without an access. Idle after its configuration, with the clock
+running and no traffic, the block's cells draw 6.4 mW at release 1.2
+against 36.7 mW at release 1.1 (``make power-breakdown-idle``; the
+specification's fixed figure for the SRAMs is left out there). What still
+draws then is the clock pins of the 2,177 registers on the free clock
+(2.8 mW), the tree in front of the gates (2.3 mW) and leakage (1.3 mW).
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 has 54 clock gates (ICG cells), all with ``scan_en`` as their
+test enable: the five unit gates, one on each SRAM's clock and one on each
+SRAM's read register, and 33 on register groups inside the parser,
+correlator, peak unit and formatter. 22,901 of the 25,078 registers sit
+behind a gate. Each enable is timed against the clock at its gate; in the
+final stage of the release 1.2 build the worst enable slack was +92.7 ps
+for setup and +107.0 ps for hold, with no enable untimed. The SRAMs are
+clocked from 60 ps before to 20 ps after the registers' mean at SS.
 
 Views
 -----
@@ -368,11 +398,8 @@ Known limits
   empty cells, and the sign-off takes them as black boxes by their LEF pins.
   The SoC's own DRC and LVS will also see them empty.
 - The sign-off runs the kit's DRC deck on a sample of 122 of the die's 609
-  windows per draw. On the layout of release 1.1, four draws (the default
-  and seeds 1 to 3) passed and together checked 312 of the 609 windows
-  (runs/closure.rst); the other 297 are unchecked. Release 1.0's layout
-  had 340 checked over five draws. Markers in rules that
-  stock blocks break too (about 60,000 a draw) are not judged.
+  windows per draw. On the layout of release 1.2, seeds 1 and 2 passed and together checked 199 of the 609 windows when this was written; further draws were running. Markers in rules that stock blocks break too
+  (about 60,000 a draw) are not judged.
 - The kit has no antenna rules and no LVS deck. The sign-off traces the
   GDS's metal and vias to the cells' pins and extracts no device.
 - The project's equivalence proof of the routed netlist (``make

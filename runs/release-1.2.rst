@@ -1,0 +1,176 @@
+Release 1.2 run
+===============
+
+Run
+---
+
+``make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0f36cb6 with an empty
+build folder, on 2026-12-21, from 17:53. It had not ended when this record was written (19:30); what follows is the log so far.
+
+Release 1.2 is the power revision of the RTL (doc/plan.rst, Clock gating):
+49 clock gates join the five unit gates, on the SRAM clocks, the SRAM read
+registers and register groups that hold. The flow hangs each SRAM's gate on
+the free clock near the registers' arrival, times the ECO and final stages
+on OpenROAD's extraction with an 8 ps hold margin, and takes the pins from
+release 1.1's floorplan. The main figures that the record check compares
+were written by a ``--record`` run on the layout of a70bd5c, which differs
+from this one only in the pins (runs/signoff.csv); the record check holds
+them within 2%. Further DRC draws of this layout ran beside it, each with
+an out folder of its own, on a build of 5ed46fd at the same thread counts.
+
+
+Verdict
+-------
+
+The lines below are copied from the run's log as it stood at 19:30; notes that repeat per port are cut to the first.
+
+::
+
+  signoff 1.6d: ftm (block, asap7); logs in /var/cache/ftm-rel12/ftm/signoff-full
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 103 s
+  PASS  size         2 of 2 items passed, 105 s
+  PASS  bench        13 of 13 items passed, 130 s
+  PASS  structure    6 of 6 items passed, 150 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  coverage     3 of 3 items passed, 217 s
+          note: 5 points in constant functions, or in code that constants switch off, are not counted
+  PASS  equiv        6 of 6 items passed, 422 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+  PASS  lvs          7 of 7 items passed, 1400 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  placement    4 of 4 items passed, 2132 s
+  PASS  crossings    4 of 4 items passed, 2953 s
+          note: scan_en is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+  PASS  grid         7 of 7 items passed, 3142 s
+  PASS  electrical   13 of 13 items passed, 3919 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 3929 s
+  PASS  slack        36 of 36 items passed, 3936 s
+          note: paths that touch fakeram7_64x256, fakeram_256x128 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 3936 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  rtl          7 of 7 items passed, 3972 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+          note: not a full proof: 2042 of 77055 compare points rest on 20000 random cycles (u_corr.c_q[10], u_corr.c_q[11], u_corr.c_q[12] and 2039 more)
+  PASS  gatesim      20 of 20 items passed, 4090 s
+  PASS  macros       11 of 11 items passed, 4098 s
+  PASS  power        3 of 3 items passed, 4556 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram7_64x256, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Slack
+-----
+
+Worst slack in ns from the run's timing reports:
+
+===== ====== ====== ======
+Mode  Corner Setup  Hold
+===== ====== ====== ======
+func  SS     0.0426 0.0163
+func  TT     0.1565 0.0124
+func  FF     0.2205 0.0072
+shift SS     7.4912 0.0163
+shift TT     7.6101 0.0124
+shift FF     7.6655 0.0072
+===== ====== ====== ======
+
+Hold at FF is +7.2 ps, against +1.0 ps at release 1.1, now that the ECO repairs hold on the same extraction as the sign-off command's.
+
+Before and after
+----------------
+
+Release 1.1 figures are those of its release run (runs/release-1.1.rst) and
+of runs/power-1.1.rst; release 1.2 figures are from this run unless the row
+names another.
+
+======================= ====================== ====================== ====================
+Figure                  Release 1.1            Release 1.2            Source of 1.2
+======================= ====================== ====================== ====================
+power, workload, TT     83.8 mW                49.3 mW                release run
+  SRAMs, timing views   23.9 mW                1.3 mW                 release run
+  registers             19.1 mW                11.1 mW                release run
+  logic                 12.9 mW                12.8 mW                release run
+  clock tree and gates  9.9 mW                 6.1 mW                 release run
+  SRAMs, fixed figure   18.0 mW                18.0 mW                specification
+power idle, cells       36.7 mW                6.4 mW                 power-breakdown-idle
+clock gates             5                      54                     synthesis
+registers behind a gate 18,792                 22,901                 gate check
+clock tree buffers      1,331                  1,604                  final netlist
+insertion at SS, mean   343 ps                 342 ps                 clock report
+register skew at SS     28.5 ps                28.0 ps                clock report
+cells routed            131,425                129,901                final netlist
+cell area with macros   32,326 um^2            32,280 um^2            final stage
+hold cells              2,450                  2,162                  hold report
+setup SS / TT / FF      +33.5/+161.0/+221.9 ps +42.6/+156.5/+220.5 ps release run
+hold SS / TT / FF       +15.8/+7.0/+1.0 ps     +16.3/+12.4/+7.2 ps    release run
+feature interval x rows 5,048                  5,048                  bench
+latency over the sweep  47                     47                     bench
+======================= ====================== ====================== ====================
+
+The IR drop, the SLVT share, the clock slew and the model check of release 1.2 were not yet known when this was written. Where the source is not the release run, it is the build of 5ed46fd, which the release run rebuilds at the same thread counts.
+
+Power by part
+-------------
+
+From ``make power-breakdown`` and ``power-breakdown-idle`` (TT, cells only,
+without the specification's fixed 18.0 mW for the SRAMs), on the layout of
+release 1.1 and on the release 1.2 layout (build of 5ed46fd, the same bit
+for bit as this run's):
+
+==================================== ============ ============ ============ ============
+Part                                 1.1 workload 1.2 workload 1.1 idle     1.2 idle
+==================================== ============ ============ ============ ============
+register clock pins                  15.85        7.82         7.78         2.80
+register data                        3.24         3.22         0.08         0.09
+clock tree in front of the gates     4.86         2.26         4.86         2.26
+clock tree behind the gates          5.25         3.88         0.01         0.01
+logic                                13.18        12.82        0.15         0.19
+SRAMs                                23.86        1.33         23.85        1.03
+total                                66.23        31.32        36.73        6.39
+==================================== ============ ============ ============ ============
+
+In mW. Behind the gates, the correlator's branch draws most (2.1 mW in
+release 1.2, 0.7 mW of it behind the window rows' gate, which is open in
+46% of the cycles), and the predictor's 1.1 mW. Registers on the free clock
+fell from 6,286 to 2,177: the port registers, the queue's and window
+buffer's control, the peak unit's running maximum and the formatter's
+output register. By unit on the workload, the correlator fell from 22.7 to
+18.1 mW, the record queue from 14.0 to 0.9 mW, the window buffer from 14.0
+to 2.1 mW, the peak unit from 3.8 to 2.2 mW and the parser from 2.3 to
+0.7 mW.
+
+The project's own checks
+------------------------
+
+The own checks run after the sign-off and had not run when this was written.
+
+Further DRC draws
+-----------------
+
+Further draws of the release 1.2 layout (build of 5ed46fd), each ``signoff run signoff/ftm.toml --only drc --seed N -j 2`` with an out folder of its own, ran beside the release run. A memory guard stopped two of them at 18:21 and 18:25 when the release run needed the memory, and they were started again.
+
+============ ======== ============== ================ ===========
+Draw         Windows  Not drawn      Checked in all   Stock
+                      before                          markers
+============ ======== ============== ================ ===========
+seed 1       122      122            122              61,920
+seed 2       121      77             199              67,360
+============ ======== ============== ================ ===========
+
+Both passed, with every marker in a class that stock blocks break too. The union so far is 199 of 609 windows (32.7%); seeds 3 and 4 and the release run's own draw were still running.

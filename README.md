@@ -11,32 +11,62 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: signed off at release 1.1.** The whole `make signoff` of commit 8d12771 with the sign-off command's `--release` bars (runs/release-1.1.rst) gave SIGNOFF PASS (30 checks passed, 4 not applicable) with every own check passing, on a layout the same bit for bit as that of its recorded figures. Release 1.0 (a61c899) is not signed off: its whole run failed the `rtl` check alone (runs/release-1.0.rst). The figures below come from the release 1.1 run unless the row says otherwise.
+**Status: signed off at release 1.1; release 1.2 built and closed, its release run in progress.** Release 1.1 (commit 8d12771, tag `v1.1`) is the signed-off release: its whole `make signoff` with the `--release` bars gave SIGNOFF PASS (runs/release-1.1.rst). Release 1.2, the power revision, is built from commit 0f36cb6 by the same command, whose run had passed every check it had reached when this was written (runs/release-1.2.rst); it is not signed off and not tagged until that run ends in SIGNOFF PASS. Release 1.2 figures below come from that run unless the row names another.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| setup at SS, 0.943 ns | slack >= 0 | +33.5 ps worst (func, SS), +161.0 ps TT, +221.9 ps FF; shift +7.49 ns | release 1.1 |
-| hold at SS and FF | slack >= 0 | +15.8 ps at SS, +7.0 ps at TT, +1.0 ps at FF | release 1.1 |
-| feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | bench `+test=workload`, release 1.1 |
-| latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | bench `+test=workload`, release 1.1 |
-| die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2, core 201.69 x 282.96 um (1.403:1), west and east long | release 1.1 |
-| starting utilization | 54% | 53.9% at the floorplan, 55.8% after placement | own floorplan check, release 1.1 |
-| size | 118,395 standard cells planned (freeze synthesis), 150,000 at most | 118,395 synthesized (118,403 in synthesis's count with the 8 macros), 131,425 routed, of which 2,450 hold cells | release 1.1 |
-| SLVT share | <= 25% of cells | 4.5% at the final stage | own check, release 1.1 |
-| static IR drop | <= 2% per rail | 1.93% on VDD (13.5 mV), 1.53% on VSS (10.7 mV), with the macros' 2.0 and 2.5 mW | release 1.1 |
-| signal layers | M1 to M7, power M8 and M9 | routing check passes; global route without overflow, 0 router markers | release 1.1 |
-| DRC | kit deck, no class beyond a stock block's | passes on every draw: 312 of 609 windows over the default draw and seeds 1 to 3 of this layout; no marker in a judged class | release 1.1 and own draws |
-| clock slew at TT | <= 60 ps | 46.2 ps, 0 of 25,078 pins over | release 1.1 |
-| clock skew at port registers | within 5% of the period of the mean | 15.9 ps worst (SS) | release 1.1 |
-| line and branch coverage | >= 90% | 99.5% and 97.0% | release 1.1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, six survivors (runs/mutants.rst) | release 1.1 |
-| power on the workload | | 83.8 mW at TT, macros included | release 1.1 |
-| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps at every port, SS and FF, func and shift | own check, release 1.1 |
+| Target | Specification | Release 1.1 | Release 1.2 | Run (1.2) |
+|---|---|---|---|---|
+| setup at SS, 0.943 ns | slack >= 0 | +33.5 ps (SS), +161.0 TT, +221.9 FF; shift +7.49 ns | +42.6 ps (SS), +156.5 TT, +220.5 FF; shift +7.49 ns | release run of 0f36cb6 |
+| hold at SS, TT and FF | slack >= 0 | +15.8, +7.0, +1.0 ps | +16.3, +12.4, +7.2 ps | release run of 0f36cb6 |
+| power on the workload at TT | <= 71.0 mW (goal of this release) | 83.8 mW | 49.3 mW | release run of 0f36cb6 |
+| power idle after configuration, TT | measured (cells; the specification's fixed 18.0 mW for the SRAMs left out) | 36.7 mW | 6.4 mW | `make power-breakdown-idle` on each layout |
+| feature interval x rows | <= 5,120 cycles | 1,262 x 4 = 5,048 | 1,262 x 4 = 5,048 | bench `+test=workload` |
+| latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | 1,307 - 1,260 = 47 | bench `+test=workload` |
+| die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2 | the same outline and the same 612 pins | floorplan check, LEF |
+| size | 150,000 cells at most | 118,395 synthesized, 131,425 routed, 2,450 hold cells | 116,781 synthesized, 129,901 routed, 2,162 hold cells | layout of 5ed46fd |
+| SLVT share | <= 25% of cells | 4.5% | pending (own check at the end of the release run) | release run of 0f36cb6 |
+| static IR drop | <= 2% per rail | 1.93% VDD, 1.53% VSS | pending in the release run | release run of 0f36cb6 |
+| signal layers | M1 to M7, power M8 and M9 | routing check passes | pending in the release run; global route without overflow, 0 router markers in the flow | release run of 0f36cb6 |
+| DRC | kit deck, no class beyond a stock block's | 312 of 609 windows over four draws | passes on seeds 1 and 2 of this layout: 199 of 609 windows so far, no marker in a judged class | own draws on the layout of 5ed46fd |
+| clock slew at TT | <= 60 ps | 46.2 ps | pending in the release run | release run of 0f36cb6 |
+| port registers off the mean | within 5% of the period (47.2 ps) | 15.9 ps (SS) | 12.8 ps (SS), 9.7 ps (FF) | clock report, layout of 5ed46fd |
+| line and branch coverage | >= 90% | 99.5% and 97.0% | passed (coverage check of the release run) | release run of 0f36cb6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30 and 18 of 20 on 169cbbd's RTL; the release run's own check pending | release run of 0f36cb6 |
+| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | pending (own check at the end of the release run) | release run of 0f36cb6 |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
 macros. The sign-off command runs the DRC deck on a sample of the die's
 windows, so DRC is shown for the sampled windows only.
+
+## Release 1.2
+
+Release 1.2 is a revision of the RTL for power, on the outline, pins and
+port budgets of release 1.1, so that it drops into the SoC in place of it.
+Its whole release run (commit 0f36cb6, runs/release-1.2.rst) had passed every check that it had reached when this was written, and is not yet recorded in full. Until it ends in SIGNOFF PASS, release 1.1 stays the released design and release 1.2 is not tagged.
+
+- RTL: 49 clock gates join the five unit gates. Each SRAM's clock stops on
+  cycles without an access, since the SRAM's timing view charges its energy
+  on every clock edge, and each SRAM's read register has a gate of its own.
+  The parser's record staging, the correlator's shadow template, active
+  template, window rows and staged row, the peak unit's token FIFO and line
+  entries, and the formatter's two FIFO entries each have a gate on their
+  load condition (doc/plan.rst, Clock gating, reviewed in
+  doc/design_review.rst, rows 18 to 25). The function at the ports is
+  unchanged.
+- Flow: each SRAM's gate is an ICGx4 beside its clock pin, hung on the free
+  clock where it clocks the SRAM about with the registers. The ECO and final
+  stages time on OpenROAD's extraction, as the sign-off command does, and
+  the ECO repairs hold to 8 ps. The pins are taken from release 1.1's
+  floorplan (flow/pins.tcl), and the LEF's 612 pins are identical to
+  release 1.1's.
+- Checks: the gate check (every enable can reopen its gate, reset registers
+  behind a gate have the reset in its enable), the gate bench (checks bound
+  into the RTL in every bench run), the gate enable timing check of the
+  final stage, power by unit and part on the workload and idle, and the
+  case `peaks` for the peak unit's line buffer.
+- Power on the workload at TT fell from 83.8 to 49.3 mW, and idle power
+  of the cells from 36.7 to 6.4 mW (runs/power-1.1.rst,
+  runs/gating-trials.rst, runs/release-1.2.rst).
 
 ## Release 1.1
 
@@ -60,75 +90,79 @@ are the same.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at commit ef23ddf. Since then it changed once,
-in c4c69c1, for two cases of the second review (doc/design_review.rst, rows
-13 and 16): the frame parity in each window request and status 8 for
-predictions outside the image.
+RTL freeze: the RTL was frozen at commit ef23ddf. It changed in c4c69c1 for
+two cases of the second review (doc/design_review.rst, rows 13 and 16), and
+for release 1.2 in a79962b and a70bd5c, which add the clock gates and keep
+the port registers on the free clock.
 
 Closed:
 
 - the specification (doc/plan.rst, doc/interface.rst, doc/front.rst,
-  doc/units.rst) and the design review table with both reviews
-  (doc/design_review.rst);
+  doc/units.rst) and the design review table with three reviews
+  (doc/design_review.rst), the third on the clock gates of release 1.2;
 - the bit-exact reference model and the generated cases, whose generator
   also checks positions and statuses against the scene (`make cases`);
-- the whole RTL at full size with all eight macros;
-- the self-checking testbench, nine runs, with coverage and mutants;
+- the whole RTL at full size with all eight macros, and its clock gates;
+- the self-checking testbench, ten runs, with coverage and mutants, and the
+  clock gate checks bound into the RTL (`make gate-bench`);
 - constraints for `func` and `shift`;
 - the flow from synthesis to GDS and the hand-off views, each stage a
   script with its checkpoint, and an ECO stage on the routed database;
 - the outline, fixed at 206.01 x 287.28 um in the floorplan settings and
-  held by the floorplan check (runs/closure.rst);
-- hold cells from 17,354 (adaa705) to 5,896 by stitching the chains again
-  leaf by leaf after the clock tree, and to 2,450 by a hold repair that
-  mends only the ends that miss its margin (runs/closure.rst);
-- a global route without overflow, which the stage now requires
+  held by the floorplan check (runs/closure.rst), and the pins, fixed at
+  release 1.1's places;
+- the power of release 1.1 by unit and part, busy and idle, with register
+  load shares and SRAM accesses (runs/power-1.1.rst), and the same for
+  release 1.2 (runs/release-1.2.rst);
+- the power goal of release 1.2, 71.0 mW on the workload at TT, met at
+  49.3 mW;
+- hold at FF in the sign-off command's own timing at +7.2 ps, against
+  +1.0 ps at release 1.1, by timing the ECO on the same extraction
+  (runs/gating-trials.rst);
+- a global route without overflow, which the stage requires
   (runs/closure.rst);
 - the hand-off views for the SoC team and the model check of every timing
   model against the routed block (doc/integration.rst);
-- `make signoff` from a clean checkout in one piece with the release bars:
-  synthesis, layout, GDS, views, the whole sign-off with the planted
-  faults, and every own check (2 hours 46 minutes at 8d12771, runs/release-1.1.rst),
-  with SIGNOFF PASS;
 - the project's own checks, each also seen to fail on a damaged input: the
-  four-state check, the SLVT share, the floorplan and scan check, the slice
-  check, the scan flush of all eight chains, the clock report, the model
-  check, the equivalence proof of the routed netlist against the RTL, and
-  the case generator's checks.
+  four-state check, the SLVT share, the floorplan and scan check, the gate
+  check, the gate bench, the gate enable timing check, the power
+  breakdown, the slice check, the scan flush of all eight chains, the clock
+  report, the model check, the equivalence proof of the routed netlist
+  against the RTL, and the case generator's checks.
 
 Open:
 
-- Nothing that the specification or the sign-off asks for is open;
-  signoff/pending does not exist. What the project itself still wants is
-  listed below.
+- The release run of release 1.2 (0f36cb6) had not finished when this was written: its verdict, the remaining sign-off checks and the own checks are not yet recorded, and `v1.2` is not tagged.
+- DRC on at least 90% of the release 1.2 layout's windows: further draws were running; the union so far is in runs/release-1.2.rst.
+- signoff/pending does not exist.
 
 Noticed and left as it is:
 
-- Hold at FF is +1.0 ps in the sign-off command's timing, against +8.2 ps
-  at release 1.0. The ECO repairs to 6 ps on the flow's own extraction,
-  which reads the worst path 6.5 ps better than the sign-off command's
-  (runs/closure.rst). Flat timing at the SoC can read hold inside a block a
-  few ps worse than the block alone, so the SoC may have to mend a few
-  paths; an ECO round on the sign-off command's parasitics would give the
-  margin back and was not tried.
-- 2,450 hold cells remain: 821 on register data (777 of them on the
-  template hand-off from the warp's store to the correlator's shadow
-  registers), 758 at SRAM inputs, whose model asks for 50 ps of hold, 529
-  on scan hops between clock leaves, and 342 into logic
-  (runs/closure.rst).
+- 2,162 hold cells remain in release 1.2 (2,450 at release 1.1): 918 on
+  register data, 309 at SRAM inputs, whose model asks for 50 ps of hold,
+  647 on scan hops between clock branches, and 288 into logic (hold report
+  of 5ed46fd's layout).
+- The SRAM gates are hung on the tree by an estimate that leaves out the
+  wire to the chosen net, so the SRAMs are clocked from 60 ps before to
+  20 ps after the registers' mean at SS (clock report of 5ed46fd's
+  layout). An SRAM clocked early costs setup on its inputs only, and setup
+  still has +42.6 ps at SS.
+- The predictor's unit gate is open in 80% of the workload's cycles, 61% of
+  them while the predictor waits for a free window slot, since its wake
+  includes every state but idle (runs/power-1.1.rst). Closing it while it
+  waits would save most of its 2.8 mW and was not tried.
+- While idle, the registers on the free clock (2,177) and the tree in front
+  of the gates still draw 5.1 mW, and leakage 1.3 mW.
 - Mutants stand at 26 of 30 and 18 of 20. The six survivors (9, 14, 16 and
-  22 over all modules, 91 and 97 in control logic) cannot move an output,
-  by the reasoning in runs/mutants.rst, but neither a bench case nor the
-  equivalence checker settles them, so they stay a weakness.
-- The DRC deck has run on 312 of the die's 609 windows of the release 1.1
-  layout over four draws (340 of the release 1.0 layout over five); the
-  other 297 windows of this layout are unchecked (runs/closure.rst).
-- The drop on VDD is 1.93% of the 2% share; a third via column under the
-  M7 stitches, or wide stacks outside the correlator, would buy margin
-  back; neither was tried.
+  23 over all modules, 91 and 97 in control logic) are those of release
+  1.1 under new numbers, and cannot move an output by the reasoning in
+  runs/mutants.rst, but neither a bench case nor the equivalence checker
+  settles them. A seventh, a stuck bit of the peak unit's line buffer,
+  is caught by the new case `peaks`.
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells
   and the sign-off command checks them by their LEF pins. Their timing is
-  typical-only, derated by 10%.
+  typical-only, derated by 10%, and their power is the timing view's clock
+  charge plus the specification's fixed 18.0 mW.
 - The sign-off `rtl` check rests part of its compare points on random
   cycles rather than a full proof, the twelve arrays of `[[retimed]]` among
   them. The project's own proof (`make equiv-final`) proves the routed
@@ -137,13 +171,8 @@ Noticed and left as it is:
 - The block cannot tell a window for a request sent before a reset from
   one sent after it; the interface specification puts that duty on the
   fetch unit.
-- Five unit clock gates stand in front of about 25,000 registers, most of
-  them enable flops with a feedback multiplexer. Finer gating (the rotation
-  unit's banks, written once a frame, for instance) is an RTL change and is
-  left for a power-recovery job after release; the workload draws
-  83.8 mW at TT, 41.9 mW of it in the macros.
-- Clock insertion is 347 ps at SS, a third of the period. A shallower
-  tree may buy setup and hold margin at once; it was not tried.
+- Clock insertion is about 342 ps at SS, a third of the period. A
+  shallower tree may buy setup and hold margin at once; it was not tried.
 
 ## Layout of the repository
 
@@ -176,19 +205,24 @@ them), so that one failure does not hide the others. Coverage and mutants
 run beside the other checks, which follow one another.
 
 It runs `signoff run signoff/ftm.toml --only lock,design,bench` and then
-coverage and mutants, the case generator's checks, the four-state check, the flow through detail
-placement, the floorplan and scan check (and its run on a damaged copy,
-which must fail), the SLVT share (and its run on an SLVT-heavy netlist),
-the early sign-off on the placed DEF and the equivalence proof of the placed
-netlist.
+coverage and mutants, the case generator's checks, the four-state check,
+the bench with the clock gate checks (and its run on a shut gate), the flow
+through detail placement, the floorplan and scan check and the gate check
+(each with runs on damaged copies, which must fail), the SLVT share (and
+its run on an SLVT-heavy netlist), the early sign-off on the placed DEF and
+the equivalence proof of the placed netlist. The clean-clone run of
+5ed46fd with an empty HOME passed 15 of 15 in 16 minutes on a loaded
+machine.
 
 `make backend` continues to the routed block, GDS and views in
 build/ftm/flow/, and `make signoff` runs the whole sign-off and every own
 check on it, the equivalence proof of the routed netlist (`equiv-final`,
 with its damaged copy `equiv-final-bad`, about 20 minutes together) among
-them. The release 1.1 run above was
+them. The release runs were
 `make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`;
-the layout is the same bit for bit at these thread counts. A release
+the layout is the same bit for bit at these thread counts. `make activity`,
+`make power-breakdown` and `make power-breakdown-idle` measure register
+loads, SRAM accesses and power by unit and part. A release
 compares its figures with runs/signoff.csv, which a run of its own writes
 with `--record` after any change that moves them. Each layout stage restarts from the first stage whose inputs'
 content changed. `python3 tests/gen_cases.py` regenerates the cases.
