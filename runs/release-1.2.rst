@@ -158,7 +158,19 @@ to 2.1 mW, the peak unit from 3.8 to 2.2 mW and the parser from 2.3 to
 The project's own checks
 ------------------------
 
-The own checks run after the sign-off and had not run when this was written.
+The release run's own checks come after the sign-off and had not run when this was written. On the build of 5ed46fd, which the release run rebuilds at the same thread counts:
+
+::
+
+  gate_check: 54 gates, 22901 registers behind them, 0 failures
+  registers        25078  insertion 328.7 / 341.6 / 356.8 ps (min / mean / max)  skew 28.0 ps
+  port registers off the mean arrival: worst 12.8 ps (u_winbuf.skid_data[183]$_DFFE_PP_), limit 47.2 ps, 0 over
+  SRAM clocks          8  arrival against the registers' mean -59.9 / -27.6 / +20.3 ps (min / mean / max)
+  model-check ss func: 612 ports, 1216 slacks compared, worst input setup 1.33 ps (scan_in[6]), input hold 1.85 ps (rst_n), output late 2.53 ps (scan_out[5]), output early 1.42 ps (win_req_data[10]), tolerance 5 ps, pass
+  model-check ff func: 612 ports, 1216 slacks compared, worst input setup 1.40 ps (rst_n), input hold 1.87 ps (scan_in[2]), output late 2.57 ps (win_in_tready), output early 1.43 ps (win_in_tready), tolerance 5 ps, pass
+  Verdict: EQUIVALENT (exit 0)
+
+The clock report lines are those of the slow corner. The equivalence checker proved the routed netlist equal to the RTL with ``scan_en`` at 0 and the SRAMs compared at their pins.
 
 Further DRC draws
 -----------------

@@ -31,7 +31,7 @@ row units (`ROWS = 4`).
 | port registers off the mean | within 5% of the period (47.2 ps) | 15.9 ps (SS) | 12.8 ps (SS), 9.7 ps (FF) | clock report, layout of 5ed46fd |
 | line and branch coverage | >= 90% | 99.5% and 97.0% | passed (coverage check of the release run) | release run of 0f36cb6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30 and 18 of 20 on 169cbbd's RTL; the release run's own check pending | release run of 0f36cb6 |
-| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | pending (own check at the end of the release run) | release run of 0f36cb6 |
+| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | within 2.6 ps at every port, SS and FF, func and shift | own check on the layout of 5ed46fd |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
