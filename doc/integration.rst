@@ -84,8 +84,8 @@ release 1.2 build (clock report of 5ed46fd's layout, and the release run):
 ============================================== ========= ========= =========
 Figure (func)                                  SS        TT        FF
 ============================================== ========= ========= =========
-mean clock arrival at the registers            342 ps    pending   209 ps
-worst of the 1,007 port registers off the mean 12.8 ps   pending   9.7 ps
+mean clock arrival at the registers            342 ps    257 ps    209 ps
+worst of the 1,007 port registers off the mean 12.9 ps   10.8 ps   9.7 ps
 worst setup slack                              +42.6 ps  +156.5 ps +220.5 ps
 worst hold slack                               +16.3 ps  +12.4 ps  +7.2 ps
 ============================================== ========= ========= =========
@@ -226,7 +226,17 @@ supplies at the M9 pins, on the workload's power plus 2.0 mW for each
 ``fakeram_256x128`` and 2.5 mW for each ``fakeram7_64x256``. In the
 release 1.2 run (release 1.1: 1.93% on VDD, 1.53% on VSS):
 
-The drop check of the release run had not finished when this was written.
+====== ======= ============== =====================
+Rail   Drop    Of the supply  Left of the 2% share
+====== ======= ============== =====================
+VDD    13.9 mV 1.98%          0.02% (0.1 mV)
+VSS    10.5 mV 1.50%          0.50% (3.5 mV)
+====== ======= ============== =====================
+
+The worst drop on VDD sits at a clock leaf buffer in the west third
+(``clkbuf_leaf_12_clk`` at 68.5, 178.5 um), about where release 1.1's was,
+and is a little deeper than release 1.1's despite 41% less power, so it is
+set by the local current there rather than by the block's total.
 
 Power on the bench's workload run, in func at TT, from the sign-off command
 (release run of 0f36cb6, and release 1.1 for comparison):
@@ -398,7 +408,7 @@ Known limits
   empty cells, and the sign-off takes them as black boxes by their LEF pins.
   The SoC's own DRC and LVS will also see them empty.
 - The sign-off runs the kit's DRC deck on a sample of 122 of the die's 609
-  windows per draw. On the layout of release 1.2, seeds 1 and 2 passed and together checked 199 of the 609 windows when this was written; further draws were running. Markers in rules that stock blocks break too
+  windows per draw. On the layout of release 1.2, the release run's draw and seeds 1 to 4 passed and together checked 336 of the 609 windows (55.2%, runs/release-1.2.rst); the other 273 are unchecked. Markers in rules that stock blocks break too
   (about 60,000 a draw) are not judged.
 - The kit has no antenna rules and no LVS deck. The sign-off traces the
   GDS's metal and vias to the cells' pins and extracts no device.

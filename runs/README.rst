@@ -199,6 +199,15 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - 0 router
      - 32,280 with macros (57%)
+   * - release-1.2: whole ``make signoff``, release bars, SIGNOFF FAIL on the record check alone
+     - 0f36cb6
+     - ECO, final, sign-off
+     - +42.6 (SS, sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 router; deck passes (336 of 609 windows over five draws); 29 checks pass, wire length 2.4% over its record
+     - 32,280 with macros (57%)
 
 Records
 -------
@@ -232,7 +241,11 @@ Records
 - gating-trials.rst: the trial layouts of release 1.2's clock gates, the
   SRAM gates' place on the clock tree, the port registers' gates dropped
   for hold, and the hold correlation with the sign-off command.
+- release-1.2.rst: the whole ``make signoff`` of release 1.2 from a clean
+  checkout with the release bars, SIGNOFF FAIL on the record check alone
+  (wire length), the power by part before and after, and the DRC draws of
+  its layout.
 - signoff.csv: the main figures of the closing layout, written by the
   sign-off command's ``--record`` option in a run of its own on the layout
-  of 8aec38b (before that, of f46436e); later runs and the release are
-  compared with it.
+  of a70bd5c, the release 1.2 candidate (before that, of 8aec38b and
+  f46436e); later runs and the release are compared with it.

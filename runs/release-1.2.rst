@@ -6,7 +6,7 @@ Run
 
 ``make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0f36cb6 with an empty
-build folder, on 2026-12-21, from 17:53. It had not ended when this record was written (19:30); what follows is the log so far.
+build folder, on 2026-12-21, from 17:53. The sign-off ended at about 20:17 with SIGNOFF FAIL on the record check alone, after 19 minutes to GDS and views and 2 hours 5 minutes of sign-off at -j 8; the project's own checks followed.
 
 Release 1.2 is the power revision of the RTL (doc/plan.rst, Clock gating):
 49 clock gates join the five unit gates, on the SRAM clocks, the SRAM read
@@ -18,12 +18,12 @@ were written by a ``--record`` run on the layout of a70bd5c, which differs
 from this one only in the pins (runs/signoff.csv); the record check holds
 them within 2%. Further DRC draws of this layout ran beside it, each with
 an out folder of its own, on a build of 5ed46fd at the same thread counts.
-
+The layout of this run is the same bit for bit as that build of 5ed46fd: the checksums of the clock tree and ECO databases, of final.def, final.gds and final.v agree, and the SPEF files differ only in their date line.
 
 Verdict
 -------
 
-The lines below are copied from the run's log as it stood at 19:30; notes that repeat per port are cut to the first.
+The lines below are copied from the run's log; long lines are cut at 200 characters.
 
 ::
 
@@ -73,6 +73,44 @@ The lines below are copied from the run's log as it stood at 19:30; notes that r
   PASS  power        3 of 3 items passed, 4556 s
           note: activity comes from a run without cell delays, so glitch power is left out
           note: the power of fakeram7_64x256, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  drc          3 of 3 items passed, 4814 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128
+          note: the deck ran on 122 of the die's 609 windows; --seed draws others
+          note: 66447 markers lie in 13 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 4859 s
+          note: all: set aside by rule, without proof, and redrawn: 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: survivor 9 (all): rtl/ftm_pred_mac.sv:117: u_pred.u_mac.last3 stuck at 1
+          note: survivor 14 (all): rtl/ftm_pred_divider.sv:103: u_pred.u_divider.double_divisor[21] stuck at 0 in '{4'd0, dividend[82:18]} >= double_divisor', in the logic of u_pred.u_divider.overflow ( ...
+          note: survivor 16 (all): rtl/ftm_sram_64x256.sv:32: u_recq.u_macro0.wdata[227] inverted at pin wd_in of u_recq.u_macro0.u_macro
+          note: survivor 23 (all): rtl/ftm_pred.sv:438: u_pred.u_divider.done stuck at 1 as the condition of 'case (step.dest)', in the logic of u_pred.xp
+          note: survivor 91 (control): rtl/ftm_pred.sv:492: 'state == LEVEL' stuck at 1, in the logic of u_pred.g2
+          note: survivor 97 (control): rtl/ftm_corr.sv:227: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_corr.pass_q
+  PASS  exceptions   3 of 3 items passed, 6625 s
+  PASS  constrained  19 of 19 items passed, 6626 s
+  PASS  clocks       10 of 10 items passed, 6627 s
+  PASS  sdc          20 of 20 items passed, 6628 s
+  PASS  ir           2 of 2 items passed, 6960 s
+          note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 10 pin shapes on M9
+  PASS  routing      6 of 6 items passed, 7207 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 232 s
+          note: the project is over 3 GB, so its copies lack 55 built files of over 1 MB; a fault's needs = [paths] adds some
+  FAIL  record       18 of 19 items passed, 0 s
+          fail wire_length_um: 1.3205e+06, recorded as 1.2893e+06 (within 2.58e+04)
+  figures: bench_rows=4 bench_feature_interval_cycles=1262 bench_latency_cycles=1307 synth_cells=1.1678e+05 die_area_um2=59183 core_area_um2=57070 cell_area_um2=20252 wire_length_um=1.3205e+06 power_mw= ...
+  SIGNOFF FAIL ftm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The one failure is the record check's wire length: 1.3205 m against the
+1.2893 m recorded on the candidate layout of a70bd5c, 2.4% more where 2% is
+allowed. The candidate's pins were placed by the pin placer for the new
+netlist; the release layout takes release 1.1's pins (5ed46fd), which were
+placed for release 1.1's netlist, and its wires are longer for it. Every
+other recorded figure held: power 49.31 mW against 49.57, setup and hold
+within a few ps, cell area 20,252 against 20,223 um^2. The remedy is a
+``--record`` of the release layout's figures and another whole run; this
+run's verdict stands as SIGNOFF FAIL.
 
 Slack
 -----
@@ -121,9 +159,14 @@ setup SS / TT / FF      +33.5/+161.0/+221.9 ps +42.6/+156.5/+220.5 ps release ru
 hold SS / TT / FF       +15.8/+7.0/+1.0 ps     +16.3/+12.4/+7.2 ps    release run
 feature interval x rows 5,048                  5,048                  bench
 latency over the sweep  47                     47                     bench
+IR drop VDD / VSS       1.93% / 1.53%          1.98% / 1.50%          release run
+clock slew at TT        46.2 ps                23.9 ps                release run
+signal wire length      1.349 m                1.321 m                release run
+line / branch coverage  99.5% / 97.0%          99.5% / 96.2%          release run
+mutants all / control   26/30, 18/20           26/30, 18/20           release run
 ======================= ====================== ====================== ====================
 
-The IR drop, the SLVT share, the clock slew and the model check of release 1.2 were not yet known when this was written. Where the source is not the release run, it is the build of 5ed46fd, which the release run rebuilds at the same thread counts.
+Where the source is not the release run, it is the build of 5ed46fd, the same layout bit for bit. Cell area in the sign-off command's count is 20,252 um^2 against 20,298 at release 1.1. The SLVT share comes from the own checks below.
 
 Power by part
 -------------
@@ -175,14 +218,20 @@ The clock report lines are those of the slow corner. The equivalence checker pro
 Further DRC draws
 -----------------
 
-Further draws of the release 1.2 layout (build of 5ed46fd), each ``signoff run signoff/ftm.toml --only drc --seed N -j 2`` with an out folder of its own, ran beside the release run. A memory guard stopped two of them at 18:21 and 18:25 when the release run needed the memory, and they were started again.
+Further draws of the release 1.2 layout (build of 5ed46fd, the same bit for bit), each ``signoff run signoff/ftm.toml --only drc --seed N -j 2`` with an out folder of its own, ran beside the release run. A memory guard stopped two of them at 18:21 and 18:25 when the release run needed the memory, and they were started again. scripts/drc_windows.py places each draw's clips in the die's grid of 10 um windows and counts the union:
 
 ============ ======== ============== ================ ===========
 Draw         Windows  Not drawn      Checked in all   Stock
                       before                          markers
 ============ ======== ============== ================ ===========
-seed 1       122      122            122              61,920
-seed 2       121      77             199              67,360
+release run  122      122            122              66,447
+seed 1       122      78             200              61,920
+seed 2       121      63             263              67,360
+seed 3       122      44             307              61,008
+seed 4       121      29             336              64,558
 ============ ======== ============== ================ ===========
 
-Both passed, with every marker in a class that stock blocks break too. The union so far is 199 of 609 windows (32.7%); seeds 3 and 4 and the release run's own draw were still running.
+Every draw passed, with every marker in a class that stock blocks break too.
+After five draws, 336 of the 609 windows (55.2%) have been checked at least
+once, short of the 90% aimed at; about ten draws are needed for 90%, at 70
+to 100 minutes each beside other work.

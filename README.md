@@ -11,7 +11,7 @@ row units (`ROWS = 4`).
 
 ![routed block](runs/ftm-routed.png)
 
-**Status: signed off at release 1.1; release 1.2 built and closed, its release run in progress.** Release 1.1 (commit 8d12771, tag `v1.1`) is the signed-off release: its whole `make signoff` with the `--release` bars gave SIGNOFF PASS (runs/release-1.1.rst). Release 1.2, the power revision, is built from commit 0f36cb6 by the same command, whose run had passed every check it had reached when this was written (runs/release-1.2.rst); it is not signed off and not tagged until that run ends in SIGNOFF PASS. Release 1.2 figures below come from that run unless the row names another.
+**Status: signed off at release 1.1; release 1.2 closed but not signed off.** Release 1.1 (commit 8d12771, tag `v1.1`) is the signed-off release (runs/release-1.1.rst). The whole `make signoff` of release 1.2 (commit 0f36cb6) with the `--release` bars passed 29 sign-off checks and failed one, the record check: the wire length, 1.3205 m, lay 2.4% above the 1.2893 m that a `--record` run had written on the candidate layout of a70bd5c, against 2% allowed, because the release layout takes release 1.1's pins and the candidate had not (runs/release-1.2.rst). Release 1.2 is therefore not signed off and not tagged; release 1.1 stays the released design. Release 1.2 figures below come from that run unless the row names another.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Run (1.2) |
 |---|---|---|---|---|
@@ -24,13 +24,13 @@ row units (`ROWS = 4`).
 | die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2 | the same outline and the same 612 pins | floorplan check, LEF |
 | size | 150,000 cells at most | 118,395 synthesized, 131,425 routed, 2,450 hold cells | 116,781 synthesized, 129,901 routed, 2,162 hold cells | layout of 5ed46fd |
 | SLVT share | <= 25% of cells | 4.5% | pending (own check at the end of the release run) | release run of 0f36cb6 |
-| static IR drop | <= 2% per rail | 1.93% VDD, 1.53% VSS | pending in the release run | release run of 0f36cb6 |
-| signal layers | M1 to M7, power M8 and M9 | routing check passes | pending in the release run; global route without overflow, 0 router markers in the flow | release run of 0f36cb6 |
-| DRC | kit deck, no class beyond a stock block's | 312 of 609 windows over four draws | passes on seeds 1 and 2 of this layout: 199 of 609 windows so far, no marker in a judged class | own draws on the layout of 5ed46fd |
-| clock slew at TT | <= 60 ps | 46.2 ps | pending in the release run | release run of 0f36cb6 |
+| static IR drop | <= 2% per rail | 1.93% VDD, 1.53% VSS | 1.98% on VDD (13.9 mV), 1.50% on VSS (10.5 mV) | release run of 0f36cb6 |
+| signal layers | M1 to M7, power M8 and M9 | routing check passes | routing check passes: 0 violations, 0 of 137,853 nets open; global route without overflow | release run of 0f36cb6 |
+| DRC | kit deck, no class beyond a stock block's | 312 of 609 windows over four draws | passes on every draw: 336 of 609 windows over the release run's draw and seeds 1 to 4 of this layout; no marker in a judged class | release run and own draws on the same layout |
+| clock slew at TT | <= 60 ps | 46.2 ps | 23.9 ps, 0 of 25,078 pins over | release run of 0f36cb6 |
 | port registers off the mean | within 5% of the period (47.2 ps) | 15.9 ps (SS) | 12.8 ps (SS), 9.7 ps (FF) | clock report, layout of 5ed46fd |
-| line and branch coverage | >= 90% | 99.5% and 97.0% | passed (coverage check of the release run) | release run of 0f36cb6 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30 and 18 of 20 on 169cbbd's RTL; the release run's own check pending | release run of 0f36cb6 |
+| line and branch coverage | >= 90% | 99.5% and 97.0% | 99.5% and 96.2% | release run of 0f36cb6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30 and 18 of 20, the same six survivors (runs/mutants.rst) | release run of 0f36cb6 |
 | hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | within 2.6 ps at every port, SS and FF, func and shift | own check on the layout of 5ed46fd |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
@@ -42,7 +42,7 @@ windows, so DRC is shown for the sampled windows only.
 
 Release 1.2 is a revision of the RTL for power, on the outline, pins and
 port budgets of release 1.1, so that it drops into the SoC in place of it.
-Its whole release run (commit 0f36cb6, runs/release-1.2.rst) had passed every check that it had reached when this was written, and is not yet recorded in full. Until it ends in SIGNOFF PASS, release 1.1 stays the released design and release 1.2 is not tagged.
+Its whole release run (commit 0f36cb6, runs/release-1.2.rst) passed every sign-off check but the record check, on which the release layout's wire length lay 2.4% above the candidate's recorded figure. Release 1.2 is not signed off or tagged, and release 1.1 stays the released design.
 
 - RTL: 49 clock gates join the five unit gates. Each SRAM's clock stops on
   cycles without an access, since the SRAM's timing view charges its energy
@@ -132,9 +132,9 @@ Closed:
 
 Open:
 
-- The release run of release 1.2 (0f36cb6) had not finished when this was written: its verdict, the remaining sign-off checks and the own checks are not yet recorded, and `v1.2` is not tagged.
-- DRC on at least 90% of the release 1.2 layout's windows: further draws were running; the union so far is in runs/release-1.2.rst.
-- signoff/pending does not exist.
+- Release 1.2 is not signed off. Its release run failed only the record check (wire length 2.4% above the recorded figure, 2% allowed): the figures were recorded on the candidate layout of a70bd5c, whose pins the placer had chosen, and the release layout takes release 1.1's pins. The next steps are a `--record` of the release layout's figures and another whole release run; `v1.2` is not tagged.
+- DRC on at least 90% of the release 1.2 layout's windows: 336 of 609 windows (55.2%) have been checked over five draws, all passing; a draw takes 70 to 100 minutes beside other work, and further draws were running.
+- signoff/pending does not exist, since the release bars allow nothing open; the miss is listed here.
 
 Noticed and left as it is:
 
@@ -171,6 +171,11 @@ Noticed and left as it is:
 - The block cannot tell a window for a request sent before a reset from
   one sent after it; the interface specification puts that duty on the
   fetch unit.
+- The drop on VDD is 1.98% of the 2% share (release 1.1: 1.93%), at a
+  clock leaf buffer in the west third, deeper than before despite 41% less
+  power, so a local current sets it. A third via column under the M7
+  stitches, or wide stacks there, would buy margin back; neither was
+  tried.
 - Clock insertion is about 342 ps at SS, a third of the period. A
   shallower tree may buy setup and hold margin at once; it was not tried.
 
