@@ -247,5 +247,6 @@ Records
   its layout.
 - signoff.csv: the main figures of the closing layout, written by the
   sign-off command's ``--record`` option in a run of its own on the layout
-  of a70bd5c, the release 1.2 candidate (before that, of 8aec38b and
+  of a70bd5c, the release 1.2 candidate, with the wire length renewed on
+  the release 1.2 layout of 0f36cb6 (before that, of 8aec38b and
   f46436e); later runs and the release are compared with it.

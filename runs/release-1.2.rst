@@ -6,7 +6,7 @@ Run
 
 ``make signoff THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0f36cb6 with an empty
-build folder, on 2026-12-21, from 17:53. The sign-off ended at about 20:17 with SIGNOFF FAIL on the record check alone, after 19 minutes to GDS and views and 2 hours 5 minutes of sign-off at -j 8; the project's own checks followed.
+build folder, on 2026-12-21, from 17:53. The sign-off ended at about 20:17 with SIGNOFF FAIL on the record check alone, after 19 minutes to GDS and views and 2 hours 5 minutes of sign-off at -j 8, and the project's own checks, all of which passed, ended at 20:43: 2 hours 50 minutes in all.
 
 Release 1.2 is the power revision of the RTL (doc/plan.rst, Clock gating):
 49 clock gates join the five unit gates, on the SRAM clocks, the SRAM read
@@ -201,24 +201,51 @@ to 2.1 mW, the peak unit from 3.8 to 2.2 mW and the parser from 2.3 to
 The project's own checks
 ------------------------
 
-The release run's own checks come after the sign-off and had not run when this was written. On the build of 5ed46fd, which the release run rebuilds at the same thread counts:
+From the same log, every own check passed, and each also failed on its damaged input:
 
 ::
 
+  xcheck: passed, and failed the run with a missing reset
+  gate_bench: 10 runs passed with the clock gate checks
+  gate_bench failed the shut shadow gate, as it should
+  final          129901 cells  LVT  121004  SLVT   8897  RVT    0  SLVT share   6.8%
+  vt_share failed the SLVT-heavy netlist, as it should
+  check_floorplan: all passed
+  check_floorplan failed the damaged layout, as it should
   gate_check: 54 gates, 22901 registers behind them, 0 failures
+  gate_check failed both damaged copies, as it should
   registers        25078  insertion 328.7 / 341.6 / 356.8 ps (min / mean / max)  skew 28.0 ps
   port registers off the mean arrival: worst 12.8 ps (u_winbuf.skid_data[183]$_DFFE_PP_), limit 47.2 ps, 0 over
   SRAM clocks          8  arrival against the registers' mean -59.9 / -27.6 / +20.3 ps (min / mean / max)
+  registers        25078  insertion 192.6 / 209.3 / 223.1 ps (min / mean / max)  skew 30.5 ps
+  port registers off the mean arrival: worst 9.7 ps (u_winbuf.head_tag[2]$_DFFE_PP_), limit 47.2 ps, 0 over
+  SRAM clocks          8  arrival against the registers' mean -38.3 / -19.8 / +10.0 ps (min / mean / max)
+  slice_check: 3563 registers listed in final.odb, 0 missing, 0 moved, 0 no longer fixed
+  slice_check failed the moved register, as it should
+  SCAN FLUSH PASS: 8 chains
+  scan_flush failed the cut chain, as it should
   model-check ss func: 612 ports, 1216 slacks compared, worst input setup 1.33 ps (scan_in[6]), input hold 1.85 ps (rst_n), output late 2.53 ps (scan_out[5]), output early 1.42 ps (win_req_data[10]), tolerance 5 ps, pass
   model-check ff func: 612 ports, 1216 slacks compared, worst input setup 1.40 ps (rst_n), input hold 1.87 ps (scan_in[2]), output late 2.57 ps (win_in_tready), output early 1.43 ps (win_in_tready), tolerance 5 ps, pass
-  Verdict: EQUIVALENT (exit 0)
+  model_check failed the dropped pin and the slowed arc, as it should
+  the gate enable check failed the untimed enable, as it should
+  power_breakdown failed the cut activity file, as it should
 
-The clock report lines are those of the slow corner. The equivalence checker proved the routed netlist equal to the RTL with ``scan_en`` at 0 and the SRAMs compared at their pins.
+The clock report lines are those of the slow corner, then of the fast
+corner; the shift models matched as closely. ``make power-breakdown`` gave
+31.32 mW of cells on the workload and ``power-breakdown-idle`` 6.39 mW, on
+every pin annotated, the figures of the table above. ``make equiv-final``
+proved the routed netlist equal to the RTL (exit 0), with ``scan_en`` at 0
+and the SRAMs compared at their pins, and the copy with an inverted output
+buffer ended with no proof (exit 2), as it should.
+
+After the run, ``signoff run signoff/ftm.toml --record --only routing``
+renewed the wire length in runs/signoff.csv on this layout (1.3205 m), so
+that the next whole run is held to the release layout's own figure.
 
 Further DRC draws
 -----------------
 
-Further draws of the release 1.2 layout (build of 5ed46fd, the same bit for bit), each ``signoff run signoff/ftm.toml --only drc --seed N -j 2`` with an out folder of its own, ran beside the release run. A memory guard stopped two of them at 18:21 and 18:25 when the release run needed the memory, and they were started again. scripts/drc_windows.py places each draw's clips in the die's grid of 10 um windows and counts the union:
+Further draws of the release 1.2 layout (build of 5ed46fd, the same bit for bit), each ``signoff run signoff/ftm.toml --only drc --seed N -j 2`` with an out folder of its own, ran beside the release run. A memory guard stopped three of them (at 18:21, 18:25 and 19:56) when the release run needed the memory; seeds 3 and 4 were started again, seed 5 was not, and seeds 6 and 7 were stopped at 20:35, 15 windows in, for want of time. scripts/drc_windows.py places each draw's clips in the die's grid of 10 um windows and counts the union:
 
 ============ ======== ============== ================ ===========
 Draw         Windows  Not drawn      Checked in all   Stock

@@ -15,4 +15,4 @@ ftm,power_mw,49.5719
 ftm,setup_slack_ns,0.04041
 ftm,synth_cells,116781
 ftm,timed_endpoints,129025
-ftm,wire_length_um,1.28929e+06
+ftm,wire_length_um,1.32046e+06

@@ -23,7 +23,7 @@ row units (`ROWS = 4`).
 | latency - 5,040 / rows | <= 70 cycles | 1,307 - 1,260 = 47 | 1,307 - 1,260 = 47 | bench `+test=workload` |
 | die area | <= 59,183 um^2 (goal) | 206.01 x 287.28 um = 59,183 um^2 | the same outline and the same 612 pins | floorplan check, LEF |
 | size | 150,000 cells at most | 118,395 synthesized, 131,425 routed, 2,450 hold cells | 116,781 synthesized, 129,901 routed, 2,162 hold cells | layout of 5ed46fd |
-| SLVT share | <= 25% of cells | 4.5% | pending (own check at the end of the release run) | release run of 0f36cb6 |
+| SLVT share | <= 25% of cells | 4.5% | 6.8% at the final stage | own check, release run of 0f36cb6 |
 | static IR drop | <= 2% per rail | 1.93% VDD, 1.53% VSS | 1.98% on VDD (13.9 mV), 1.50% on VSS (10.5 mV) | release run of 0f36cb6 |
 | signal layers | M1 to M7, power M8 and M9 | routing check passes | routing check passes: 0 violations, 0 of 137,853 nets open; global route without overflow | release run of 0f36cb6 |
 | DRC | kit deck, no class beyond a stock block's | 312 of 609 windows over four draws | passes on every draw: 336 of 609 windows over the release run's draw and seeds 1 to 4 of this layout; no marker in a judged class | release run and own draws on the same layout |
@@ -31,7 +31,7 @@ row units (`ROWS = 4`).
 | port registers off the mean | within 5% of the period (47.2 ps) | 15.9 ps (SS) | 12.8 ps (SS), 9.7 ps (FF) | clock report, layout of 5ed46fd |
 | line and branch coverage | >= 90% | 99.5% and 97.0% | 99.5% and 96.2% | release run of 0f36cb6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30 and 18 of 20, the same six survivors (runs/mutants.rst) | release run of 0f36cb6 |
-| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | within 2.6 ps at every port, SS and FF, func and shift | own check on the layout of 5ed46fd |
+| hand-off models against the routed block | within 5 ps at every port | within 3.6 ps | within 2.6 ps at every port, SS and FF, func and shift | own check, release run of 0f36cb6 |
 
 Figures from the sign-off run rest partly on the SRAMs' typical-only
 timing views, derated by 10%, and are estimates where they pass through the
@@ -132,8 +132,8 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Its release run failed only the record check (wire length 2.4% above the recorded figure, 2% allowed): the figures were recorded on the candidate layout of a70bd5c, whose pins the placer had chosen, and the release layout takes release 1.1's pins. The next steps are a `--record` of the release layout's figures and another whole release run; `v1.2` is not tagged.
-- DRC on at least 90% of the release 1.2 layout's windows: 336 of 609 windows (55.2%) have been checked over five draws, all passing; a draw takes 70 to 100 minutes beside other work, and further draws were running.
+- Release 1.2 is not signed off. Its release run failed only the record check (wire length 2.4% above the recorded figure, 2% allowed): the figures were recorded on the candidate layout of a70bd5c, whose pins the placer had chosen, and the release layout takes release 1.1's pins. The release layout's wire length has since been recorded (`--record --only routing`, runs/signoff.csv), so the next step is another whole release run; `v1.2` is not tagged.
+- DRC on at least 90% of the release 1.2 layout's windows: 336 of 609 windows (55.2%) have been checked over five draws, all passing; a draw takes 70 to 100 minutes beside other work, and the draws after seed 4 were stopped for want of time (runs/release-1.2.rst).
 - signoff/pending does not exist, since the release bars allow nothing open; the miss is listed here.
 
 Noticed and left as it is:
