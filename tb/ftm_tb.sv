@@ -209,7 +209,7 @@ module ftm_tb;
   endfunction
 
   function automatic bit in_reset_window();
-    return reset_low_edge >= 0 && now >= reset_low_edge + 3 && now <= reset_high_edge + 2;
+    return reset_low_edge >= 0 && now >= reset_low_edge + 2 && now <= reset_high_edge + 2;
   endfunction
 
   // FETCH LATENCY
