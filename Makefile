@@ -88,7 +88,7 @@ vt-share-bad:
 
 # The committed cases must be what the generator writes, and the generator's checks against
 # the scene must stop a model whose template scale is inverted.
-CASE_NAMES = directed frame framing workload banks geometry peaks
+CASE_NAMES = directed frame framing workload banks geometry peaks beyond
 
 cases:
 	rm -rf $(BUILD)/cases $(BUILD)/cases-inverted

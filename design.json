@@ -52,6 +52,7 @@
       "+test=order +seed=1",
       "+test=order +seed=2",
       "+test=directed +cases=peaks",
+      "+test=directed +cases=beyond",
       "+test=framing",
       "+test=queue",
       "+test=reset",

@@ -201,6 +201,59 @@ def on_rounding_edge(h, x, y):
             or any(depends_on_low_bits(n, 15, w, 1 << 17) for n in numerators))
 
 
+# PREDICTIONS PAST THE IMAGE
+
+# Ranges of a rounded quotient before the clamp, in Q12.4: inside the reset image of 4096 x
+# 4096, past it below 2^18, and from 2^18 on, where the divider saturates
+INSIDE = (0, 65535)
+BEYOND = (65536, (1 << 18) - 1)
+SATURATED = (1 << 18, None)
+RESET_IMAGE = (front.RESET_WIDTH, front.RESET_HEIGHT)
+
+
+def quotients(h, x, y):
+    # The predictor's rounded x' and y' in Q12.4 before the clamp, and its divisor before
+    # the floor
+    u = h[0] * x + h[1] * y + h[2] * 16
+    v = h[3] * x + h[4] * y + h[5] * 16
+    w = h[6] * x + h[7] * y + h[8] * 16
+    floored = max(w, front.W_FLOOR)
+    return front.rha(16 * u, floored), front.rha(16 * v, floored), w
+
+
+def at(axis, along, across):
+    return (along, across) if axis == 0 else (across, along)
+
+
+def reaching(h, axis, across, target):
+    # The least position along an axis, the other coordinate fixed, whose quotient on that
+    # axis reaches target or whose divisor falls under its floor. Along its own axis the
+    # quotient's numerator grows and the divisor falls, so the search can halve.
+    low, high = 0, 65535
+    while low < high:
+        middle = (low + high) // 2
+        got = quotients(h, *at(axis, middle, across))
+        if got[2] < front.W_FLOOR or got[axis] >= target:
+            high = middle
+        else:
+            low = middle + 1
+    return at(axis, low, across)
+
+
+def reaching_exactly(h, axis, target, acrosses, other=INSIDE):
+    # A position whose quotient on the axis is exactly target, with the other quotient in
+    # the range other. Where a step along the axis moves the quotient by more than one, the
+    # other coordinate can move the divisor and so tries other steps.
+    for across in acrosses:
+        position = reaching(h, axis, across, target)
+        got = quotients(h, *position)
+        if (got[axis] == target and got[2] >= front.W_FLOOR
+                and other[0] <= got[1 - axis]
+                and (other[1] is None or got[1 - axis] <= other[1])):
+            return position
+    raise SystemExit(f"no position has {'xy'[axis]}' = {target}")
+
+
 # CASE BUILDER
 
 class Case:
@@ -288,7 +341,7 @@ class Case:
         return xx, self.random.between(-reach, reach), yy
 
     def record(self, camera, level, patch_level=None, x=None, y=None,
-               covariance=None, patch=None, reserved=None, **plan):
+               covariance=None, patch=None, reserved=None, identity=None, flags=None, **plan):
         if patch_level is None:
             patch_level = level
         if x is None:
@@ -303,10 +356,15 @@ class Case:
         if reserved is None:
             reserved = self.random.below(3) == 0
 
-        identity = self.next_id
-        self.next_id += 1
+        if identity is None:
+            identity = self.next_id
+            self.next_id += 1
+        if identity in self.plans:
+            raise SystemExit(f"{self.name}: record {identity:#06x} is sent twice")
+        if flags is None:
+            flags = self.random.below(8)
         record = {"id": identity, "camera": camera, "patch_level": patch_level,
-                  "flags": self.random.below(8), "x": x, "y": y,
+                  "flags": flags, "x": x, "y": y,
                   "xx": covariance[0], "xy": covariance[1], "yy": covariance[2],
                   "patch": patch}
         if "error" not in plan and "peak" not in plan:
@@ -355,6 +413,24 @@ class Case:
                 if predicted(x + step_x, y + step_y) == (want_x, want_y):
                     return x + step_x, y + step_y
         raise SystemExit(f"{self.name}: no position predicts to ({want_x}, {want_y})")
+
+    def aimed(self, camera, level, x, y, want_x, want_y, **plan):
+        # A record on the reset image whose rounded quotients x' and y' before the clamp
+        # must lie in the ranges want_x and want_y, checked here against the bank that the
+        # frame mark formed, so that a change of the model cannot move it out of its range.
+        # The model must then find the record outside the image (status 8) with the clamped
+        # prediction, or track it.
+        qx, qy, w = quotients(self.bank().h[camera], x, y)
+        for name, value, (low, high) in (("x'", qx, want_x), ("y'", qy, want_y)):
+            if value < low or (high is not None and value > high):
+                raise SystemExit(f"{self.name}: record at ({x}, {y}) has {name} = {value}, "
+                                 f"outside {low} to {high}")
+        if w < front.W_FLOOR:
+            raise SystemExit(f"{self.name}: record at ({x}, {y}) has its divisor under the floor")
+        inside = want_x == INSIDE and want_y == INSIDE
+        plan.setdefault("expect", stream.TRACKED if inside else stream.OUTSIDE)
+        return self.record(camera, level, x=x, y=y, image=RESET_IMAGE,
+                           predicted=(clamp(qx, 0, 65535), clamp(qy, 0, 65535)), **plan)
 
     # WINDOWS
 
@@ -442,6 +518,10 @@ class Case:
                                      f"{result['y'] / 16}), not within {plan['near']} pixels of "
                                      f"level {result['level']} of ({target_x / 256}, "
                                      f"{target_y / 256})")
+            predicted = (entry["token"]["x"], entry["token"]["y"])
+            if "predicted" in plan and predicted != plan["predicted"]:
+                raise SystemExit(f"{where} is predicted at {predicted}, "
+                                 f"not at {plan['predicted']}")
             if plan.get("distinct") and len(set(map(tuple, model.windows[entry["request"]]))) != 32:
                 raise SystemExit(f"{where} has a window with repeated rows")
 
@@ -827,8 +907,76 @@ def peaks():
     return case
 
 
+def beyond():
+    # From reset, with every setting at its reset value: a 4096 x 4096 image, and cameras
+    # with f = 256 px and c = 0. Predictions whose rounded quotient before the clamp reaches
+    # 65,536 are outside the image, in x, in y or in both, below 2^18 and from 2^18 on,
+    # where the divider saturates; tracked records between them keep order and slots busy.
+    case = Case("beyond", 109)
+    steady = (4 << 8, 0, 4 << 8)
+
+    def tracked(camera):
+        # A small covariance keeps the search at the patch level where the turn stretches
+        x = case.random.between(48 * 16, 592 * 16)
+        y = case.random.between(48 * 16, 432 * 16)
+        case.aimed(camera, 0, x, y, INSIDE, INSIDE, covariance=steady, near=1)
+
+    # Frame 1 turns about y by about 0.006 rad, so that x' reaches about 72,300 at the right
+    # end of the position range and y' reaches 65,536 at its lower end. Every camera keeps
+    # its reset intrinsics and mount, so all share one homography.
+    case.gyro(1, 0, interval=10000, bias=(0, -2500, 0))
+    case.frame()
+    tracked(1)
+    case.aimed(0, 0, 64000, 8000, BEYOND, INSIDE, identity=7, flags=0,
+               covariance=(16384, 0, 16384), reserved=False)
+    tracked(2)
+    h = case.bank().h[0]
+    for axis, acrosses in ((0, range(8000, 8100)), (1, range(16000, 16100))):
+        # The last position inside, tracked, then the first outside. The feature lands 5 px
+        # inside the edge, so that its patch lies wholly in the image.
+        case.aimed(3, 0, *reaching_exactly(h, axis, 65535, acrosses), INSIDE, INSIDE,
+                   covariance=steady, error=at(axis, -5 << 8, 1 << 6), near=1)
+        case.aimed(4, 0, *reaching_exactly(h, axis, 65536, acrosses),
+                   *at(axis, BEYOND, INSIDE))
+        tracked(5)
+    # x' on its last value inside with y' past the lower edge, and both past their edges
+    case.aimed(0, 0, *reaching_exactly(h, 0, 65535, range(65535, 65000, -1), BEYOND),
+               INSIDE, BEYOND)
+    case.aimed(1, 0, 65535, 65535, BEYOND, BEYOND)
+    tracked(0)
+
+    # Frame 2 turns about y by about 0.07 rad and frame 3 about x, each with a slight turn
+    # about the other axis, so that the divisor falls to its floor within the image and a
+    # position near there can be found for each quotient
+    for axis, rates in ((0, (2000, -30000, 0)), (1, (30000, -2000, 0))):
+        case.gyro(1, 0, interval=10000, bias=rates)
+        case.frame()
+        h = case.bank().h[0]
+        tracked(0)
+        case.aimed(0, 0, *reaching(h, axis, 300, 150000), *at(axis, BEYOND, INSIDE))
+        case.aimed(1, 0, *reaching_exactly(h, axis, (1 << 18) - 1, range(0, 4000, 7)),
+                   *at(axis, BEYOND, INSIDE))
+        tracked(2)
+        case.aimed(3, 0, *reaching_exactly(h, axis, 1 << 18, range(0, 4000, 7)),
+                   *at(axis, SATURATED, INSIDE))
+        case.aimed(4, 0, *reaching_exactly(h, axis, 1 << 20, range(0, 4000, 7)),
+                   *at(axis, SATURATED, INSIDE))
+        tracked(5)
+        # The last position before the divisor's floor, both quotients saturated
+        floor = reaching(h, axis, 40000, math.inf)
+        if quotients(h, *floor)[2] >= front.W_FLOOR:
+            raise SystemExit("beyond: the divisor stays above its floor in the image")
+        case.aimed(0, 0, *at(axis, floor[axis] - 1, 40000), SATURATED, SATURATED)
+        case.aimed(1, 0, *reaching(h, axis, 40000, 1 << 19), SATURATED, SATURATED)
+        tracked(2)
+        case.aimed(3, 0, *reaching_exactly(h, axis, 1 << 19, range(1 << 14, 1 << 16, 7),
+                                           BEYOND), *at(axis, SATURATED, BEYOND))
+        tracked(4)
+    return case
+
+
 CASES = {"directed": directed, "frame": frame, "framing": framing, "workload": workload,
-         "banks": banks, "geometry": geometry, "peaks": peaks}
+         "banks": banks, "geometry": geometry, "peaks": peaks, "beyond": beyond}
 
 
 def main():
