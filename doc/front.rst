@@ -190,9 +190,9 @@ behind the camera. Such points then clamp to the edge of the position range.
 The record is lost outside the image (status 8) when the divisor before the
 floor is under 2^24, or a rounded quotient before the clamp is negative or
 reaches 16 times the image width or height of the record's bank. The divider
-flags a negative quotient of at least one unit, and the comparison with the
-size runs on the clamped value, which is exact because 16 times the largest
-size is 65,536.
+flags a negative quotient of at least one unit and a quotient of 65,536 or
+more, saturated ones included. Below 65,536 the clamped value equals the
+quotient, so the comparison with the size runs on it.
 
 Row r of the Jacobian at (x, y) is (H_r - p H_2) / w over the first two
 columns, with p = x' for row 0 and p = y' for row 1. It uses the clamped x'

@@ -142,8 +142,9 @@ E+2 to F+2    ``rec_in_tready``, ``win_in_tready``, ``win_req_valid`` and
 F+3           The first transfer after reset can happen.
 ============= ================================================================
 
-Control registers, the valid flags of the port registers among them, take
-their reset values at edge E+2 and hold them through F+1. Datapath
+The four handshake outputs clear at edge E+1 and read low from E+2. The
+other control registers, the valid flags of the port registers among them,
+take their reset values at edge E+2 and hold them through F+1. Datapath
 registers, the port registers' data among them, are not reset. A pulse of one cycle is
 enough, and it loses every packet, record, window, request and result in
 flight. The first window request after reset leaves only once a whole record

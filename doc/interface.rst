@@ -253,7 +253,8 @@ Reset
 -----
 
 ``rst_n`` is sampled at every rising edge. It is registered once at the south
-edge and once more in each unit, so the logic follows it two edges late. Let
+edge and once more in each unit, so the logic follows it two edges late. The
+four handshake outputs clear from the first register, one edge earlier. Let
 E be the first edge at which ``rst_n`` is sampled low and F the first edge
 after E at which it is sampled high.
 

@@ -261,7 +261,10 @@ SRAMs have gates of their own, as the next section describes.
 
 ``rst_n`` is registered at the south edge and once more for each unit, so
 the block enters and leaves reset two edges after ``rst_n`` changes. The
-interface specification states the lag at the ports. Control registers are
+handshake outputs of the four streams clear from the south-edge register,
+one edge ahead of their units, so that no transfer completes at the edge
+where the units reset. The interface specification states the lag at the
+ports. Control registers are
 reset, the quaternion to identity among them. Datapath registers are not.
 
 Every flip-flop is a scan flip-flop (SDFH). The flops are swapped after the
@@ -377,7 +380,9 @@ A gate inside a unit takes the unit's clock, so the correlator's four gates
 stand behind ``u_corr_gate``. The placer puts each gate among its registers
 and the tree builder builds a branch behind it, balanced against the free
 branches. The unit reset registers stay on the free clock, so a unit gate
-sees its reset even while the unit has no work.
+sees its reset even while the unit has no work. The predictor's gate also
+opens on the south-edge reset register, which clears ``win_req_valid`` one
+edge ahead of the unit.
 
 Each SRAM's gate drives only the SRAM's clock pin, and the tree builder does
 not balance it. Its ICGx1 is made an ICGx4 after placement and set beside

@@ -8,6 +8,12 @@ clock from ``ftm_clock_gate`` and give ``wake``, which must be high whenever
 their state has to change at the next edge. ``ftm`` opens the gate on
 ``wake | rst``. The other units run on the free clock.
 
+The parser, predictor, window buffer and output also take ``port_rst``, the
+south-edge reset register itself. It clears their handshake output
+(``rec_in_tready``, ``win_req_valid``, ``win_in_tready``, ``res_out_tvalid``)
+one edge ahead of ``rst``, so that no transfer completes at the edge where
+the unit resets. The predictor's gate also opens on ``port_rst``.
+
 ``ftm_recq`` and ``ftm_winbuf`` also take ``scan_en`` for their memory
 wrappers. A ``req`` is held high until its response pulse. ``valid``/``ready`` pairs
 move a transfer on an edge at which both are high. Bit layouts of words are

@@ -35,7 +35,10 @@ module ftm (
 
   // RESET
   // The south-edge register and the unit registers carry no reset of their
-  // own, so that every unit leaves reset exactly two edges after rst_n.
+  // own, so that every unit leaves reset exactly two edges after rst_n. The
+  // handshake outputs of the four streams clear from rst_q, one edge ahead of
+  // their units, so that no transfer completes at the edge where a unit
+  // resets. The predictor's gate opens for rst_q to let win_req_valid clear.
   logic rst_q;
   logic rx_rst_q;
   logic rot_rst_q;
@@ -86,7 +89,7 @@ module ftm (
 
   ftm_clock_gate u_pred_gate (
     .clk       (clk),
-    .enable    (pred_wake | pred_rst_q),
+    .enable    (pred_wake | pred_rst_q | rst_q),
     .scan_en   (scan_en),
     .gated_clk (pred_clk)
   );
@@ -142,6 +145,7 @@ module ftm (
   ftm_rx u_rx (
     .clk           (clk),
     .rst           (rx_rst_q),
+    .port_rst      (rst_q),
     .scan_en       (scan_en),
     .rec_in_tdata  (rec_in_tdata),
     .rec_in_tvalid (rec_in_tvalid),
@@ -234,6 +238,7 @@ module ftm (
   ftm_pred u_pred (
     .clk             (pred_clk),
     .rst             (pred_rst_q),
+    .port_rst        (rst_q),
     .wake            (pred_wake),
     .pred_avail      (pred_avail),
     .pred_rd_req     (pred_rd_req),
@@ -274,6 +279,7 @@ module ftm (
   ftm_winbuf u_winbuf (
     .clk             (clk),
     .rst             (winbuf_rst_q),
+    .port_rst        (rst_q),
     .scan_en         (scan_en),
     .win_in_tdata    (win_in_tdata),
     .win_in_tvalid   (win_in_tvalid),
@@ -446,6 +452,7 @@ module ftm (
   ftm_tx u_tx (
     .clk            (clk),
     .rst            (tx_rst_q),
+    .port_rst       (rst_q),
     .scan_en        (scan_en),
     .res_room       (res_room),
     .res_reserve    (res_reserve),

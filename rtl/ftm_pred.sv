@@ -2,6 +2,7 @@
 module ftm_pred (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,    // one edge ahead of rst
   output logic         wake,
 
   // RECORD QUEUE
@@ -230,6 +231,7 @@ module ftm_pred (
   logic               divide_done;
   logic signed [17:0] quotient;
   logic               quotient_below;
+  logic               quotient_above;
   logic               advance;
 
   assign issue        = (state == RUN) & (step.kind == MUL) & (~step.hold | mac_idle)
@@ -372,6 +374,8 @@ module ftm_pred (
   logic        w_small;                    // divisor under its floor
   logic        xp_below;
   logic        yp_below;
+  logic        xp_above;
+  logic        yp_above;
 
   ftm_pred_divider u_divider (
     .clk       (clk),
@@ -383,7 +387,8 @@ module ftm_pred (
     .busy      (divide_busy),
     .done      (divide_done),
     .quotient  (quotient),
-    .below     (quotient_below)
+    .below     (quotient_below),
+    .above     (quotient_above)
   );
 
   // RESULTS
@@ -439,10 +444,12 @@ module ftm_pred (
         D_XP: begin
           xp       <= quotient[15:0];
           xp_below <= quotient_below;
+          xp_above <= quotient_above;
         end
         D_YP: begin
           yp       <= quotient[15:0];
           yp_below <= quotient_below;
+          yp_above <= quotient_above;
         end
         D_J00: begin
           jacobian[0] <= quotient;
@@ -461,11 +468,11 @@ module ftm_pred (
   end
 
   // LEVEL AND ORIGIN
-  // The clamped xp is exact for the size test, since 16 times the largest
-  // size is 65,536.
+  // The size test reads the clamped xp and yp, so a quotient past the
+  // clamp is flagged by the divider.
   logic off_image;
 
-  assign off_image = w_small | xp_below | yp_below
+  assign off_image = w_small | xp_below | yp_below | xp_above | yp_above
                      | ({1'b0, xp} >= {hom_width, 4'd0}) | ({1'b0, yp} >= {hom_height, 4'd0});
 
   logic [1:0]         level;
@@ -528,8 +535,10 @@ module ftm_pred (
     end
   end
 
+  // The port closes one edge ahead of the unit's reset, so that no request
+  // moves at the edge where the unit resets.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       win_req_valid <= 1'b0;
     end else if (slot_alloc) begin
       win_req_valid <= 1'b1;

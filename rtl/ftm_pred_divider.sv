@@ -9,7 +9,8 @@ module ftm_pred_divider (
   output logic               busy,
   output logic               done,
   output logic signed [17:0] quotient,
-  output logic               below         // position: a negative quotient of one unit or more
+  output logic               below,        // position: a negative quotient of one unit or more
+  output logic               above         // position: a quotient of 65,536 or more
 );
 
   // The quotient is floor((2|n| + d) / 2d) with n shifted left by 4 or 14,
@@ -122,6 +123,7 @@ module ftm_pred_divider (
   always_ff @(posedge clk) begin
     if (state == FINISH) begin
       below <= negative & (size != 18'd0);
+      above <= ~negative & (size > 18'd65535);
       if (~jacobian) begin
         quotient <= negative ? 18'sd0 : (size > 18'd65535 ? 18'sd65535 : $signed(size));
       end else if (size[17]) begin

@@ -4,6 +4,7 @@ module ftm_rx
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          port_rst,     // one edge ahead of rst
   input  logic          scan_en,
 
   // PACKET STREAM
@@ -222,7 +223,6 @@ module ftm_rx
     if (rst) begin
       claims <= 2'd0;
       expect_start <= 1'b1;
-      rec_in_tready <= 1'b0;
     end else begin
       if (claim & ~release_claim) begin
         claims <= claims + 2'd1;
@@ -230,6 +230,15 @@ module ftm_rx
         claims <= claims - 2'd1;
       end
       expect_start <= expect_start_next;
+    end
+  end
+
+  // The port closes one edge ahead of the unit's reset, so that no beat is
+  // taken at the edge where the unit resets.
+  always_ff @(posedge clk) begin
+    if (rst | port_rst) begin
+      rec_in_tready <= 1'b0;
+    end else begin
       rec_in_tready <= ~skid_valid_next & (~expect_start_next | room_next);
     end
   end

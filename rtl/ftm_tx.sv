@@ -4,6 +4,7 @@ module ftm_tx
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,    // one edge ahead of rst
   input  logic         scan_en,
 
   // CREDITS
@@ -121,15 +122,23 @@ module ftm_tx
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_out_tvalid <= 1'b0;
       res_out_tlast <= 1'b0;
       retire <= 1'b0;
     end else begin
       if (out_free) begin
-        res_out_tvalid <= fifo_nonempty;
         res_out_tlast <= fifo_nonempty & second_beat;
       end
       retire <= result_sent;
+    end
+  end
+
+  // The port closes one edge ahead of the unit's reset, so that no beat
+  // moves at the edge where the unit resets.
+  always_ff @(posedge clk) begin
+    if (rst | port_rst) begin
+      res_out_tvalid <= 1'b0;
+    end else if (out_free) begin
+      res_out_tvalid <= fifo_nonempty;
     end
   end
 

@@ -4,6 +4,7 @@ module ftm_winbuf
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,    // one edge ahead of rst
   input  logic         scan_en,
 
   // WINDOW STREAM
@@ -71,12 +72,20 @@ module ftm_winbuf
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      win_in_tready <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // The port closes one edge ahead of the unit's reset, so that no beat is
+  // taken at the edge where the unit resets.
+  always_ff @(posedge clk) begin
+    if (rst | port_rst) begin
+      win_in_tready <= 1'b0;
+    end else begin
       win_in_tready <= ~skid_valid_next;
     end
   end

@@ -146,6 +146,10 @@ bind ftm_pred ftm_gate_check #(.NAME("u_pred_gate"), .LOAD("unit reset")) u_unit
   .clk (ftm.u_pred_gate.clk), .rst, .scan_en (ftm.scan_en), .load (rst),
   .enable (ftm.u_pred_gate.enable), .gated_clk (ftm.u_pred_gate.gated_clk));
 
+bind ftm_pred ftm_gate_check #(.NAME("u_pred_gate"), .LOAD("port reset")) u_port_gate_check (
+  .clk (ftm.u_pred_gate.clk), .rst, .scan_en (ftm.scan_en), .load (port_rst),
+  .enable (ftm.u_pred_gate.enable), .gated_clk (ftm.u_pred_gate.gated_clk));
+
 bind ftm_warp ftm_gate_check #(.NAME("u_warp_gate"), .LOAD("unit reset")) u_unit_gate_check (
   .clk (ftm.u_warp_gate.clk), .rst, .scan_en (ftm.scan_en), .load (rst),
   .enable (ftm.u_warp_gate.enable), .gated_clk (ftm.u_warp_gate.gated_clk));
