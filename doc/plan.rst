@@ -500,10 +500,11 @@ SoC's own grid above M9 is outside this budget.
 Timing
 ------
 
-Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF with
-minimum RC, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
-variation on cells and nets, early and late. The macros have only a typical
-view, so they are derated by 10%.
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 30 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation on cells and nets, early
+and late. The kit has one set of extraction rules, so every run (flow, ECO,
+final stage and sign-off) times both corners on the same parasitics. The
+macros have only a typical view, so they are derated by 10%.
 
 Port budgets count from the mean clock arrival at the registers: 380 ps on
 west inputs, 400 ps on west outputs and 470 ps both ways on the east edge.
@@ -517,12 +518,12 @@ No stage is planned with more than about 700 ps of logic at SS, and placed
 slack must be within about 5% of the period (-47 ps) before routing starts.
 
 Hold is repaired after global routing, to 8 ps on estimated wires, and
-again on extracted wires in the ECO stage wherever it falls under 6 ps. The
-margin of 8 ps covers the 5 ps by which the detailed route read hold worse
-than the global route's estimate at adaa705; the 6 ps left at the end are
-meant for the SoC's flat timing of the block, though the sign-off
-command's extraction reads less of them (1.0 ps at FF at 8aec38b,
-runs/closure.rst). Both repairs mend only the ends
+again on extracted wires in the ECO stage wherever it falls under 8 ps. The
+first margin covers the 5 ps by which the detailed route read hold worse
+than the global route's estimate at adaa705. Of the 8 ps left at the end,
+about 2 ps cover the port budgets, whose reference register each timing
+session picks for itself, and the rest are meant for the SoC's flat timing
+of the block. Both repairs mend only the ends
 that miss their margin, and keep no further slack in hand at the others.
 The kit's delay cells (HB1 to HB4) serve hold repair alone. The global
 route must end without overflow.
