@@ -149,8 +149,9 @@ Score. For each offset:
 
 This is the exact squared NCC of the template and the window, because the
 rounded mean leaves the template sum e. It is bounded by 1 in magnitude, and
-the 16-bit operands and the reciprocal's one Newton step keep M within two units of 2^15 P / D. A flat
-window (B = 0) scores 0, and the flat flag travels with the score.
+the 16-bit operands and the reciprocal's one Newton step keep M between 2.22
+units below and 1.49 units above 2^15 P / D. A flat window (B = 0) scores 0,
+and the flat flag travels with the score.
 
 Peak. The running maximum takes each score in its arrival cycle and keeps
 the earlier offset on a tie (sweep order). At the end of the sweep the peak
