@@ -192,10 +192,14 @@ Schedule
 At 8 rows a feature takes 625 sweep cycles and at most 15 changeover cycles
 (9 row reads before the first offset and the template swap), so 640 cycles a
 feature and 1.45 ms for a frame's 2,400 features. At 4 rows it is 1,280
-cycles and 2.90 ms. Both are within the 3 ms pose-latency budget.
+cycles and 2.90 ms. Both are within the 3 ms pose-latency budget. A record
+without a sweep (status 1, 2, 7 or 8) between two swept records adds up to
+34 cycles, so their results can leave 671 cycles apart instead of 637 at 8
+rows (1,296 instead of 1,262 at 4).
 
 A slot is held from its request until its last row has been read, which is
-F + 647 cycles for a fetch latency F. Sixteen slots at 640 cycles a feature
+F + 647 cycles for a fetch latency F, counted from the request's transfer to
+the first beat of its window. Sixteen slots at 640 cycles a feature
 therefore cover F up to 16 * 640 - 647 = 9,593 cycles, and the design claims 9,500
 (19,000 at 4 rows).
 
@@ -217,8 +221,10 @@ total                               672       1,297
 bound                               700       1,330
 =================================== ========= =========
 
-The template must be ready when the window completes even with no fetch
-delay, so the warp finishes within 40 cycles of the prediction.
+At fetch latencies under about 11 cycles the template can be up to 11
+cycles late for its window, and the latency reaches 1,307 cycles at 4 rows
+(682 at 8), still within the bound. The totals hold from a fetch latency of
+about 11 cycles on.
 
 Memories
 --------
