@@ -311,18 +311,28 @@ Where requests meet on one resource, the outcome is fixed as follows.
        write, predictor write-back, warp read, predictor read. A loser retries
        the next cycle.
    * - two windows for one tag
-     - The first window that completes puts the slot in state complete. A
-       second window for that tag is dropped up to its ``tlast`` and the slot
+     - The fetch unit must send exactly one window for each request. The first
+       window that completes puts the slot in state complete. The slot's state
+       when the first beat of a second window is taken decides the outcome. In
+       state complete the window is dropped up to its ``tlast`` and the slot
        moves to error, so the record leaves with a window error. A window for a
        free slot, a slot in sweep or in error is dropped with no other effect.
+       Once the record has released its slot (after its sweep, or as soon as
+       its window is in when it has no sweep), the tag can be given to the next
+       record, and a second window is then taken as that record's.
    * - a window with ``tlast`` on a beat other than 31, or no ``tlast`` on beat 31
-     - Dropped up to ``tlast``. The slot moves to error.
+     - Dropped up to ``tlast``. The slot moves to error. The slot can be given
+       out again, and its tag requested, before that ``tlast`` arrives, and the
+       rest of the window is still dropped.
    * - a frame mark while a record of the bank that it would overwrite has not retired
      - The parser holds the frame mark, and every packet behind it, until the
-       last such record has left ``res_out``.
+       last such record has left ``res_out``. It takes up to two beats into its
+       port and skid registers before ``rec_in_tready`` drops.
    * - a configuration write while the homographies are formed
      - The parser holds every packet while the rotation unit forms the
-       homographies, so the write takes effect after forming.
+       homographies, so the write takes effect after forming. It takes up to
+       two beats into its port and skid registers before ``rec_in_tready``
+       drops.
    * - a gyro sample after a frame mark
      - It counts toward the next frame.
    * - record queue full
