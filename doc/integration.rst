@@ -161,7 +161,10 @@ rec_in, Window requests, Reset):
   (``win_req_data[9]``) names, and keep the pyramid of frame n until the last
   result of frame n has left ``res_out``. Requests of frame n+1 can follow
   those of frame n at once, and a record lost at prediction sends no
-  request, so the frame boundary cannot be found by counting requests.
+  request, so the frame boundary cannot be found by counting requests. A
+  frame can send no request at all, so a change of parity does not mark
+  every new frame. A request belongs to the latest frame of its parity whose
+  first record had been taken whole before the request left.
 - Send each window as 32 beats of one row each, with the request's tag on
   ``win_in_tuser`` on every beat and ``tlast`` on beat 31.
 - Clamp every coordinate outside the image to 0 to (width - 1) >> L across

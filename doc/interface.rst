@@ -160,6 +160,8 @@ Window requests
 ---------------
 
 One request leaves for every record that the predictor keeps, in record order.
+With no earlier record waiting, a slot free and ``win_req_ready`` high, the
+request leaves within 320 cycles of its record's last beat on ``rec_in``.
 
 ========== ======== ===============================================
 Field      Bits     Format
@@ -188,7 +190,12 @@ The fetch unit must serve each request from the pyramid of the frame that
 its parity names. The block takes the frame mark of frame n+1 as soon as
 every record of frame n-1 has retired, so requests of frame n+1 can follow
 those of frame n at once. A record lost at prediction sends no request, so
-the fetch unit can't find the frame boundary by counting requests. The fetch unit must keep the
+the fetch unit can't find the frame boundary by counting requests. A frame can
+send no request at all, so the last request of frame n and the first of frame
+n+2 can follow each other with the same parity. Every request of frame n
+leaves before the first record of frame n+2 has been taken whole, so a request
+belongs to the latest frame of its parity whose first record had been taken
+whole before it. The fetch unit must keep the
 pyramid of frame n until the last result of frame n has left ``res_out``.
 
 Results on res_out
