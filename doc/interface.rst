@@ -291,6 +291,9 @@ must therefore clear their side by edge F+3, when the block leaves reset:
   block has given its tag to a new record is taken as that record's window.
 - The source of ``rec_in`` starts again at the first beat of a packet. The
   rest of a packet cut by the reset would be parsed as a new packet.
+- The consumer of ``res_out`` drops a first result beat whose second beat the
+  reset cuts off. A reset between the two beats of a result leaves such a
+  beat.
 
 The block itself drops rows whose tag is not awaited, so the rest of a
 window cut by the reset is harmless while it arrives before the block's
