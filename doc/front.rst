@@ -44,11 +44,14 @@ J S                 signed, units of 2^-22                      43
 =================== =========================================== =====================
 
 Q16.32 keeps the perspective row of H to 2^-32. Together with the
-intermediate roundings this keeps the predicted position within 0.006 pixel of
-the exact K Rc K^-1, for focal lengths of 128 to 4096 pixels, principal points
-up to 4096 and rotations up to 0.6 rad, before the final rounding to Q12.4.
-The 36-bit intermediates are sized so that every product fits the rotation
-unit's 36 x 36 multiplier.
+intermediate roundings, and with 1/fx and 1/fy rounded to nearest, this keeps
+the predicted position within 0.012 pixel of the exact K Rc K^-1 before the
+final rounding to Q12.4. This holds for focal lengths of 128 to 4096 pixels,
+rotations up to 0.6 rad, and records and predictions in an image whose every
+pixel lies within 2 fx of cx across and 2 fy of cy down. No entry of H
+saturates there. Outside that range H02 and H12 can saturate, and no status
+shows it. The 36-bit intermediates are sized so that every product fits the
+rotation unit's 36 x 36 multiplier.
 
 Rotation unit
 -------------

@@ -140,8 +140,11 @@ Address         Register                     Value bits
 0x83            image size                   [12:0] width, [28:16] height, level-0 pixels
 =============== ============================ ==============================================
 
-Camera c runs from 0 to 5. The host writes 1/fx and 1/fy with fx and fy.
-Focal lengths must lie between 128 and 4096 pixels. Camera registers are read
+Camera c runs from 0 to 5. The host writes 1/fx and 1/fy, rounded to
+nearest, with fx and fy. Focal lengths must lie between 128 and 4096 pixels,
+and every pixel of the image within 2 fx of cx across and 2 fy of cy down.
+Outside that range the prediction can be wrong with no status (Rotation unit,
+predictor and warp, Number formats). Camera registers are read
 only while a frame mark forms the homographies. The four settings at 0x80 to
 0x83 are written to shadow registers and copied into the new frame's bank at
 the next frame mark.
