@@ -10,6 +10,21 @@ the same port budgets, and adds clock gates that cut its power (Power).
 Figures come from the release 1.2 build of commit 0f36cb6 unless they say
 otherwise.
 
+Release 1.1 carries two faults at its ports that release 1.2 mends:
+
+- At an image width or height of 4096, the reset value, a prediction whose
+  rounded x' or y' before the clamp reaches 65,536 (4096.0 pixels or more)
+  is not found outside the image. It requests a window, and the record
+  leaves with the outcome of a sweep over clamped edge pixels instead of
+  status 8. Sizes of 4095 and less are not affected, so a host that keeps
+  release 1.1 should write the image size with at most 4095 in each field.
+- ``rec_in_tready``, ``win_in_tready``, ``win_req_valid`` and
+  ``res_out_tvalid`` still read high at edge E+2 of a reset, so one beat
+  moves on each port at that edge, while the block resets. With release 1.1
+  the neighbours must count such a beat as lost to the reset. Release 1.2
+  holds the four outputs low from E+2 to F+2, as the interface
+  specification (Reset) states.
+
 Outline and pins
 ----------------
 
