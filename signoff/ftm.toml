@@ -42,16 +42,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # SCAN
 # REGISTER NAMES
 # Once ABC has settled its first reading of the RTL, the rtl check reads the RTL a second
-# time, and that reading names arrays of three or more dimensions with two indices
-# (u_rot.sine[1][94] for the netlist's u_rot.sine[1][5][14]), so these registers find no
-# partner and what they feed reads as different. Synthesis keeps every register under
-# its own name. make equiv-final proves the routed netlist equal to the RTL, these
-# registers included, with no random part.
+# time, and that reading names the registers of an array of three or more dimensions, the
+# packed one included, with two indices (u_rot.sine[1][94] for the netlist's
+# u_rot.sine[1][5][14]). They find no partner, and what they feed reads as different.
+# Synthesis keeps every register under its own name. make equiv-final proves the routed
+# netlist equal to the RTL, these registers included, with no random part.
 [[retimed]]
 registers = ["u_rot.homography*", "u_rot.extrinsic*", "u_rot.sine*", "u_rot.cosine*",
-  "u_corr.tmpl_q*", "u_corr.prod_q*", "u_peak.g2det_q*", "u_warp.corner*", "u_warp.column_b*",
-  "u_warp.row_b*", "u_warp.fraction_x_b*", "u_warp.fraction_y_b*"]
-reason = "the rtl check's second reading of the RTL names arrays of three or more dimensions with two indices; make equiv-final proves these registers"
+  "u_corr.tmpl_q*", "u_corr.prod_q*", "u_warp.corner*"]
+reason = "arrays of three or more dimensions, the packed one included, which the rtl check's second reading of the RTL names with two indices; make equiv-final proves these registers"
 
 [[inserted]]
 hold = { scan_en = 0 }
