@@ -16,6 +16,7 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb $(SDC_FUNC)
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(FLOW_DIR)/$(stage).inputs: flow/$(stage).tcl flow/backend_settings.tcl flow/settings.tcl tools/hooks/stage.tcl))
 $(FLOW_DIR)/eco.inputs $(FLOW_DIR)/final.inputs: flow/extract.tcl
+$(FLOW_DIR)/eco.inputs: flow/port_hold.tcl
 
 # The router gets its own thread count, and the other stages fewer.
 $(foreach stage,$(BACKEND_STAGES),$(eval $(FLOW_DIR)/$(stage).odb: THREADS = $(BACKEND_THREADS)))

@@ -113,11 +113,10 @@ Hold inside the block is repaired on the same extraction as the sign-off
 command's: the ECO and final stages have OpenROAD extract the wires from the
 DEF with the cut resistances and rule model that the sign-off uses, which
 gave the same SPEF as the sign-off command's on the release 1.1 layout
-(runs/gating-trials.rst). The ECO repairs every end under 8 ps at FF. Of
-those, about 2 ps cover the port budgets, which count from a register near
-the mean that each timing session picks for itself, and the rest cover the
-SoC's flat timing, which can read hold inside a block a few ps worse than
-the block alone. The SoC should still time the block flat at FF, but it
+(runs/gating-trials.rst). The ECO repairs every end under 8 ps at FF, the
+input paths as timed by OpenROAD in a session of one corner, as in sign-off.
+The 8 ps cover the SoC's flat timing, which can read hold inside a block a
+few ps worse than the block alone. The SoC should still time the block flat at FF, but it
 should not need to mend paths inside it.
 
 Clock, reset and modes

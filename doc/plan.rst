@@ -527,10 +527,12 @@ slack must be within about 5% of the period (-47 ps) before routing starts.
 Hold is repaired after global routing, to 8 ps on estimated wires, and
 again on extracted wires in the ECO stage wherever it falls under 8 ps. The
 first margin covers the 5 ps by which the detailed route read hold worse
-than the global route's estimate at adaa705. Of the 8 ps left at the end,
-about 2 ps cover the port budgets, whose reference register each timing
-session picks for itself, and the rest are meant for the SoC's flat timing
-of the block. Both repairs mend only the ends
+than the global route's estimate at adaa705. The layout tool counts an input
+port's hold from a later clock arrival than sign-off, so the ECO stage also
+times the input paths at FF with OpenROAD, one corner in the session as
+sign-off does, and puts a delay cell in front of each end under 8 ps. The
+8 ps left at the end are meant for the SoC's flat timing of the block. Both
+repairs mend only the ends
 that miss their margin, and keep no further slack in hand at the others.
 The kit's delay cells (HB1 to HB4) serve hold repair alone. The global
 route must end without overflow.

@@ -65,11 +65,11 @@ set scan_enable_port scan_en
 # Hold is repaired after the global route to 8 ps, since the detailed route read up to
 # 5 ps less than the global route's estimate (12.0 against 7.3 ps at FF at adaa705), and
 # the ECO stage repairs what falls under 8 ps on wires that OpenROAD extracts as the
-# sign-off command does (flow/extract.tcl). Of those 8 ps, about 2 go to the port budgets,
-# which count from a register near the mean clock arrival that each timing session picks
-# for itself (win_in_tdata[236] read 6.1 ps in the flow and 4.2 ps in sign-off on one
-# layout), and the rest stay for the SoC's flat timing of the block, which may read hold
-# inside it a few ps worse than the block's own timing. The clock tree stage repairs none: its
+# sign-off command does (flow/extract.tcl). The layout tool counts an input port's hold
+# from a later clock arrival than sign-off, so the ECO also has OpenROAD time the input
+# paths at FF as sign-off does (flow/port_hold.tcl) and mends those under 8 ps. The 8 ps
+# stay for the SoC's flat timing of the block, which may read hold inside it a few ps
+# worse than the block's own timing. The clock tree stage repairs none: its
 # estimates of the clock wires differ from the routed ones, and a layout repaired there
 # as well ended with 6,146 hold cells against 5,688 without. The kit's delay cells fall
 # under the pattern that bars weak cells, and are freed for hold repair alone, where one

@@ -104,17 +104,48 @@ proc measure {} {
   exec openroad -threads $::env(THREADS) -no_splash -exit $::project_dir/flow/extract.tcl \
     > $::results_dir/eco_extract.log 2>@1
   read_spef $::env(EXTRACT_SPEF)
+  set ::env(PORT_HOLD_LIST) $::results_dir/eco_port_hold.txt
+  exec openroad -threads $::env(THREADS) -no_splash -exit $::project_dir/flow/port_hold.tcl \
+    > $::results_dir/eco_port_hold.log 2>@1
+  set listing [open $::env(PORT_HOLD_LIST)]
+  set port_misses [split [string trim [read $listing]] \n]
+  close $listing
   set setup [worst_slack -max -scene ss]
   set hold [expr {min([worst_slack -min -scene ff], [worst_slack -min -scene ss])}]
   with_output_to_variable limits_text {report_check_types -max_slew -max_capacitance -violators -scenes ss}
   set misses [regexp -all -line {\(VIOLATED\)} $limits_text]
-  puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew or load misses" $setup $hold $misses]
-  list $setup $hold $misses
+  puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew or load misses, %d port hold ends under the margin" \
+    $setup $hold $misses [llength $port_misses]]
+  list $setup $hold $misses $port_misses
 }
 
+# PORT HOLD
+# Each input path end that the sign-off's way of timing puts under the margin gets a delay
+# cell in front of it, the smallest whose delay at FF covers the shortfall. A shortfall
+# beyond the largest cell is left to the next round.
+set port_delay_cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 19 HB3xp67_ASAP7_75t_L 27 HB4xp67_ASAP7_75t_L 35}
+proc delay_ports {misses} {
+  foreach line $misses {
+    lassign $line pin slack
+    set shortfall [expr {$::eco_hold_margin - $slack + 2}]
+    foreach {cell delay} $::port_delay_cells {
+      if {$delay >= $shortfall} {
+        break
+      }
+    }
+    incr ::port_delays
+    set load [get_pins [string map {[ \\[ ] \\]} $pin]]
+    insert_buffer -buffer_cell $cell -load_pins $load -buffer_name port_hold$::port_delays \
+      -net_name port_hold_net$::port_delays
+    puts [format "eco: %s, %.2f ps at FF, takes %s" $pin $slack $cell]
+  }
+}
+set port_delays 0
+
 set rounds 0
-lassign [measure] setup_slack hold_slack limit_misses
-while {$rounds < 3 && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $limit_misses > 0 || [llength $moves] > 0)} {
+lassign [measure] setup_slack hold_slack limit_misses port_misses
+while {$rounds < 3 && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $limit_misses > 0
+    || [llength $port_misses] > 0 || [llength $moves] > 0)} {
   incr rounds
   global_route -start_incremental
   foreach {iterm leaf target} $moves {
@@ -136,13 +167,14 @@ while {$rounds < 3 && ($setup_slack < 0 || $hold_slack < $eco_hold_margin || $li
   }
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
+  delay_ports $port_misses
   set_dont_use $hold_delay_cells
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   global_connect
   check_placement -verbose
-  lassign [measure] setup_slack hold_slack limit_misses
+  lassign [measure] setup_slack hold_slack limit_misses port_misses
 }
 puts "eco: $rounds rounds"
 report_corner_slacks
