@@ -499,7 +499,11 @@ over the macros to their M4 supply pins. The block's supply pins are on M9.
 Signals stay on M1 to M7.
 
 The static drop is at most 2% of the supply on each rail, 14 mV at the
-typical corner's 0.7 V. The drop analysis adds 2.0 mW for each 256x128 macro
+typical corner's 0.7 V. Where a row ends at a macro halo or at the core
+edge, its rails run on past the last stitch of each supply and are fed from
+one side only, so the tree buffers, the largest steady currents, are kept
+within 2.7 um (a quarter of the stitch pitch) of the outermost stitches of
+both supplies in their row. The drop analysis adds 2.0 mW for each 256x128 macro
 and 2.5 mW for each 64x256 macro to the workload's cell power. The block has
 one level, so its 2% is the whole of the share that the SoC gives it; the
 SoC's own grid above M9 is outside this budget.

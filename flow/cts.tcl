@@ -464,6 +464,80 @@ if {$tree_buffers == 0} {
 
 repair_timing -setup -setup_margin $cts_setup_margin
 
+# TREE BUFFERS AT ROW ENDS
+# A row that ends at a macro halo or at the core edge runs its rails on past the last M7
+# stitch of each supply, fed from one side only. Tree buffers there set the block's worst
+# static drop: 18.9 mV on VSS (2.7%) at clkbuf_5_1__f_clk, 9 um past the last VSS stitch
+# of a west channel row, in the release run of 8dfb131. Each tree buffer moves to within
+# a quarter of the stitch pitch of the outermost stitches of both supplies in its row.
+set stitch_tech_layer [[ord::get_db_tech] findLayer $stitch_layer]
+set stitches {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $stitch_tech_layer} {
+        continue
+      }
+      lappend stitches [list $supply [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+
+set feed_reach [expr {round($stitch_pitch / 4 * [$block getDefUnits])}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]
+      || [[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set row_span {}
+  foreach span [expr {[dict exists $rows_at $y] ? [dict get $rows_at $y] : {}}] {
+    if {[lindex $span 0] <= $x && $x < [lindex $span 1]} {
+      set row_span $span
+    }
+  }
+  if {$row_span eq {}} {
+    continue
+  }
+  lassign $row_span row_left row_right site_width
+  set low $row_left
+  set high [expr {$row_right - $width}]
+  foreach supply {VDD VSS} {
+    set centers {}
+    foreach stitch $stitches {
+      lassign $stitch name center bottom top
+      if {$name eq $supply && $bottom <= $y && $y <= $top && $row_left <= $center && $center <= $row_right} {
+        lappend centers $center
+      }
+    }
+    if {[llength $centers] > 0} {
+      set low [expr {max($low, [tcl::mathfunc::min {*}$centers] - $feed_reach)}]
+      set high [expr {min($high, [tcl::mathfunc::max {*}$centers] + $feed_reach - $width)}]
+    }
+  }
+  if {$low > $high || ($x >= $low && $x <= $high)} {
+    continue
+  }
+  set target [expr {$x < $low ? $low : $high}]
+  set target [expr {$row_left + (($target - $row_left + $site_width - 1) / $site_width) * $site_width}]
+  if {$target > $high} {
+    set target [expr {$target - $site_width}]
+  }
+  $inst setLocation $target $y
+  incr moved_buffers
+  puts [format "cts: %s moves from x %.3f to %.3f um" [$inst getName] \
+    [expr {$x / double([$block getDefUnits])}] [expr {$target / double([$block getDefUnits])}]]
+}
+puts "cts: $moved_buffers tree buffers moved away from row ends"
+
 # LEGALIZE
 detailed_placement
 check_placement -verbose
