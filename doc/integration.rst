@@ -7,8 +7,8 @@ eight SRAM macros of the kit. We wrote these notes for the SoC team that
 places it. Every figure from a run names that run. Release 1.2 replaces
 release 1.1 (8d12771, tag ``v1.1``) with the same outline, the same pins and
 the same port budgets, and adds clock gates that cut its power (Power).
-Figures come from the release 1.2 build of commit 0f36cb6 unless they say
-otherwise.
+Figures come from the release run of release 1.2, commit d11c7e3, unless
+they say otherwise.
 
 Release 1.1 carries two faults at its ports that release 1.2 mends:
 
@@ -94,15 +94,15 @@ new check against the Liberty model.
 
 The SoC's registers at the other end of these paths must be clocked at the
 block's mean arrival, or the difference comes out of the budget. In the
-release 1.2 build (clock report of 5ed46fd's layout, and the release run):
+release run of release 1.2 (its clock report and sign-off report):
 
 ============================================== ========= ========= =========
 Figure (func)                                  SS        TT        FF
 ============================================== ========= ========= =========
-mean clock arrival at the registers            342 ps    257 ps    209 ps
-worst of the 1,007 port registers off the mean 12.9 ps   10.8 ps   9.7 ps
-worst setup slack                              +42.6 ps  +156.5 ps +220.5 ps
-worst hold slack                               +16.3 ps  +12.4 ps  +7.2 ps
+mean clock arrival at the registers            331 ps    252 ps    207 ps
+worst of the 1,008 port registers off the mean 18.6 ps   16.7 ps   18.4 ps
+worst setup slack                              +40.7 ps  +185.2 ps +237.8 ps
+worst hold slack                               +10.6 ps  +12.0 ps  +8.1 ps
 ============================================== ========= ========= =========
 
 The sign-off holds every port register within 5% of the period (47.2 ps) of
@@ -242,22 +242,24 @@ The SoC gives the block 2% of the supply on each rail (14 mV at TT's
 down to those pins is outside that share. The analysis is static, with ideal
 supplies at the M9 pins, on the workload's power plus 2.0 mW for each
 ``fakeram_256x128`` and 2.5 mW for each ``fakeram7_64x256``. In the
-release 1.2 run (release 1.1: 1.93% on VDD, 1.53% on VSS):
+release run of release 1.2 (release 1.1: 1.93% on VDD, 1.53% on VSS):
 
 ====== ======= ============== =====================
 Rail   Drop    Of the supply  Left of the 2% share
 ====== ======= ============== =====================
-VDD    13.9 mV 1.98%          0.02% (0.1 mV)
-VSS    10.5 mV 1.50%          0.50% (3.5 mV)
+VDD    7.5 mV  1.07%          0.93% (6.5 mV)
+VSS    7.4 mV  1.05%          0.95% (6.6 mV)
 ====== ======= ============== =====================
 
-The worst drop on VDD sits at a clock leaf buffer in the west third
-(``clkbuf_leaf_12_clk`` at 68.5, 178.5 um), about where release 1.1's was,
-and is a little deeper than release 1.1's despite 41% less power, so it is
-set by the local current there rather than by the block's total.
+The worst drop on VDD sits at a correlator register at (68.9, 110.4) um,
+and on VSS at a logic cell at (168.4, 96.1) um, beside the row ends against
+the record queue's southern pair. The rails run past the last M7 stitch of
+their supply at the row ends beside the macros and are fed from one side
+there, so the clock tree's buffers, where the worst drops sat before, are
+kept within 2.7 um of the outermost stitches of their row.
 
 Power on the bench's workload run, in func at TT, from the sign-off command
-(release run of 0f36cb6, and release 1.1 for comparison):
+(release run of release 1.2, and release 1.1 for comparison):
 
 ==================================== ============= =============
 Part                                 Release 1.1   Release 1.2
@@ -265,19 +267,19 @@ Part                                 Release 1.1   Release 1.2
 SRAMs, the specification's figure    18.0 mW       18.0 mW
 SRAMs, their timing views            23.9 mW       1.3 mW
 registers                            19.1 mW       11.1 mW
-logic                                12.9 mW       12.8 mW
-clock tree                           9.9 mW        6.1 mW
-total                                83.8 mW       49.3 mW
+logic                                12.9 mW       12.5 mW
+clock tree                           9.9 mW        5.9 mW
+total                                83.8 mW       48.8 mW
 ==================================== ============= =============
 
 Leakage makes up about 1.3 mW of each total. The SRAMs' timing views charge
 2.85 mW each for a running clock; release 1.2 stops each SRAM's clock on
 cycles without an access. Idle after its configuration, with the clock
-running and no traffic, the block's cells draw 6.4 mW at release 1.2
+running and no traffic, the block's cells draw 6.3 mW at release 1.2
 against 36.7 mW at release 1.1 (``make power-breakdown-idle``; the
 specification's fixed figure for the SRAMs is left out there). What still
 draws then is the clock pins of the 2,177 registers on the free clock
-(2.8 mW), the tree in front of the gates (2.3 mW) and leakage (1.3 mW).
+(2.8 mW), the tree in front of the gates (2.2 mW) and leakage (1.3 mW).
 
 Clock gates
 ~~~~~~~~~~~
@@ -285,11 +287,11 @@ Clock gates
 Release 1.2 has 54 clock gates (ICG cells), all with ``scan_en`` as their
 test enable: the five unit gates, one on each SRAM's clock and one on each
 SRAM's read register, and 33 on register groups inside the parser,
-correlator, peak unit and formatter. 22,901 of the 25,078 registers sit
+correlator, peak unit and formatter. 22,904 of the 25,081 registers sit
 behind a gate. Each enable is timed against the clock at its gate; in the
-final stage of the release 1.2 build the worst enable slack was +92.7 ps
-for setup and +107.0 ps for hold, with no enable untimed. The SRAMs are
-clocked from 60 ps before to 20 ps after the registers' mean at SS.
+final stage of the release run the worst enable slack was +84.8 ps for
+setup and +103.9 ps for hold, with no enable untimed. The SRAMs are
+clocked from 39 ps before to 26 ps after the registers' mean at SS.
 
 Views
 -----
@@ -426,7 +428,9 @@ Known limits
   empty cells, and the sign-off takes them as black boxes by their LEF pins.
   The SoC's own DRC and LVS will also see them empty.
 - The sign-off runs the kit's DRC deck on a sample of 122 of the die's 609
-  windows per draw. On the layout of release 1.2, the release run's draw and seeds 1 to 4 passed and together checked 336 of the 609 windows (55.2%, runs/release-1.2.rst); the other 273 are unchecked. Markers in rules that stock blocks break too
+  windows per draw. On the layout of release 1.2, the release run's draw and seeds 1 to 9
+  passed and together checked 414 of the 609 windows (68.0%,
+  runs/release-1.2.rst); the other 195 are unchecked. Markers in rules that stock blocks break too
   (about 60,000 a draw) are not judged.
 - The kit has no antenna rules and no LVS deck. The sign-off traces the
   GDS's metal and vias to the cells' pins and extracts no device.
@@ -437,6 +441,7 @@ Known limits
   flush. The sign-off command's ``rtl`` check reads the RTL a second time
   once its first reading is settled, and that reading names arrays of three
   or more dimensions with two indices, so on the layout of a61c899 it found
-  no partner for 7,672 registers (runs/release-1.0.rst). Those arrays are
-  listed under ``[[retimed]]``, and in the release 1.1 run the check passed
-  with 2,069 of its 77,047 compare points on random cycles.
+  no partner for 7,672 registers, those arrays among them
+  (runs/release-1.0.rst). The seven such arrays are listed under
+  ``[[retimed]]``, and in the release run of release 1.2 the check passed
+  with 2,050 of its 77,064 compare points on random cycles.

@@ -208,6 +208,51 @@ clock tree. Area is the cell area placed in the core, without macros.
      - 0
      - 0 router; deck passes (336 of 609 windows over five draws); 29 checks pass, wire length 2.4% over its record
      - 32,280 with macros (57%)
+   * - mended ports and outside test: ``make backend`` at 8 threads, sign-off ``--only slack,electrical,clocks``
+     - 619e28b (RTL)
+     - final, GDS, views, sign-off ``--only``
+     - +37.1 (SS, flow)
+     - 0
+     - -10.0 (FF, sign-off, 7 input path ends; +8.1 in the flow)
+     - 0
+     - 0 router
+     - not read
+   * - port hold ECO: ECO and final again, ``--record`` run of eight checks
+     - 20b1253 (flow), 8dfb131
+     - ECO, final, sign-off ``--only``
+     - +45.0 (SS, sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0 router
+     - 20,193 without macros (sign-off count)
+   * - release-1.2: whole ``make signoff``, release bars, SIGNOFF FAIL on the static drop alone (VSS 2.70%)
+     - 8dfb131
+     - final, sign-off
+     - +45.0 (SS, sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0 router; deck passes on its draw; 29 checks pass
+     - 20,193 without macros (sign-off count)
+   * - tree buffers off the row ends: ``make backend`` from the tree, sign-off ``--only power,ir,slack,clocks,electrical``
+     - 95d61d9
+     - final, sign-off ``--only`` (static drop 1.05% VSS, 1.07% VDD)
+     - +40.7 (SS, sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - not run
+     - not read
+   * - release-1.2: whole ``make signoff`` from a fresh clone, release bars, SIGNOFF PASS (30 checks), every own check passed; DRC draws of seeds 1 to 9 on the same layout
+     - d11c7e3 (layout inputs of 95d61d9)
+     - final, GDS, views, sign-off, own checks
+     - +40.7 (SS, sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 router; deck passes on every draw (414 of 609 windows over ten draws)
+     - 20,217 without macros (sign-off count)
 
 Records
 -------
@@ -241,12 +286,16 @@ Records
 - gating-trials.rst: the trial layouts of release 1.2's clock gates, the
   SRAM gates' place on the clock tree, the port registers' gates dropped
   for hold, and the hold correlation with the sign-off command.
-- release-1.2.rst: the whole ``make signoff`` of release 1.2 from a clean
-  checkout with the release bars, SIGNOFF FAIL on the record check alone
-  (wire length), the power by part before and after, and the DRC draws of
-  its layout.
+- release-1.2-first.rst: the first whole ``make signoff`` of release 1.2
+  (0f36cb6) from a clean checkout with the release bars, SIGNOFF FAIL on
+  the record check alone (wire length), the power by part before and
+  after, and the DRC draws of its layout.
+- release-1.2.rst: the release run of release 1.2, after the two port
+  faults were mended, the retime exemption narrowed and the ECO made to
+  time the input paths as sign-off does, with the runs that led there.
 - signoff.csv: the main figures of the closing layout, written by the
-  sign-off command's ``--record`` option in a run of its own on the layout
-  of a70bd5c, the release 1.2 candidate, with the wire length renewed on
-  the release 1.2 layout of 0f36cb6 (before that, of 8aec38b and
-  f46436e); later runs and the release are compared with it.
+  sign-off command's ``--record`` option, with ``--only size, placement,
+  routing, power, slack, clocks, electrical, exceptions``, on the layout of
+  the mended RTL and the port hold ECO (8dfb131; before that, of a70bd5c,
+  0f36cb6, 8aec38b and f46436e); later runs and the release are compared
+  with it.

@@ -1,5 +1,10 @@
-Release 1.2 run
-===============
+Release 1.2, first release run
+==============================
+
+This run is of commit 0f36cb6, before the two port faults were mended
+(619e28b) and before the ECO timed the input paths as sign-off does
+(20b1253). The release run of release 1.2 is recorded in
+runs/release-1.2.rst.
 
 Run
 ---
